@@ -1,0 +1,159 @@
+orinoco-qrd design review
+=========================
+
+The plan was reviewed before design work began, by reading it against the requirements. Each
+finding below came with a concrete failing case. The plan was then corrected, and the table
+records the case, its severity, the fix, and the test or run that covers it. A second reading
+of the corrected plan found the cases S1 to S3 at the end.
+
+The last column names the check as it stands in the repository. Where it says *planned*, the
+check is not built yet, and ``signoff/pending`` or the README lists it as open.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The inverse-root table was indexed by the five bits after the leading one, which cannot
+       tell [0.5, 1) from [1, 2). d = 3 and d = 6 normalize to 0.75 and 1.5, read one entry, and
+       one of them comes out about 40% off.
+     - high
+     - The index is the octave bit followed by the four bits after the leading one.
+     - ``model/test_model.py`` (every segment against 1/sqrt; fails with
+       ``MODEL_FAULT=segment_index``); bench run ``test=directed`` (d = 3 and d = 6)
+   * - R2
+     - Rounding every product to 9 fractional bits inside the inverse root makes the
+       Newton-Raphson step worse than the table. d = 60.197 gives R(k,k) 7 LSB low.
+     - medium
+     - Gram and R entries are rounded to 9 fractional bits. The inverse root carries 16
+       fractional bits (y0, y0^2, x y0^2, y1).
+     - ``model/test_model.py`` (R(k,k) within 1 LSB of sqrt(d) for every 16-bit pivot)
+   * - R3
+     - Seven or eight contexts overrun a fixed reservation table. Each slot must hold its
+       busiest step, so eight contexts need 48 of 40 write slots. After a stall every context
+       restarts in step 0 together.
+     - high
+     - Each context has a fixed step phase and starts a tone only in a frame that puts step 0
+       in that phase. At most two contexts share a step number in a frame.
+     - port-reservation assertion in ``rtl/factor.sv``, exercised by the factor unit test at
+       ``CONTEXTS`` 6, 7 and 8; bench run ``test=full`` (R buffer filled and released)
+   * - R4
+     - core_clk insertion from the southwest corner exceeds 350 ps with an LVT tree. The
+       farthest SRAM clock pin is about 336 um away.
+     - high
+     - 70 ps for a trunk on M6 and M7 and 270 ps for the tree. SLVT only in trunk and tree
+       buffers and clock gates, counted in the SLVT share.
+     - planned: own script for insertion delay and skew over every register and SRAM clock
+       pin at SS and FF, and the SLVT share script (clock tree stage)
+   * - R5
+     - The 740 ps stage budget ignored clock-to-QN and setup of the scan flip-flop and OCV on
+       the unshared clock. About 690 ps remain, and the square sum followed by the saturated
+       subtract does not fit one stage.
+     - medium
+     - The stage table was re-derived at 690 ps. The squares stay in carry-save form and the
+       saturated subtract has a stage of its own.
+     - placed timing at SS with scan flip-flops, OCV and uncertainty, within 5% of the period
+       (``runs/``)
+   * - R6
+     - A core reset in mid-tone misframes the input forever. A single misplaced TLAST does the
+       same.
+     - high
+     - TLAST ends every tone. Early TLAST drops the partial tone, a fourth beat without TLAST
+       drops beats up to the next TLAST, and each drop is counted.
+     - bench runs ``test=framing`` and ``test=core_reset``
+   * - R7
+     - A core reset drops ``m_axis_tvalid`` between the two beats of a tone, so a detector that
+       is not reset stays one beat off.
+     - high
+     - ``core_rst_n`` is the AXI4-Stream reset of both streams, and the integration notes
+       require the estimator and the detector to take it. Holding the output through the reset
+       was rejected, because a stalled detector would hold off the reset.
+     - bench run ``test=core_reset`` (reset while beat 1 waits on ``m_axis_tready`` low);
+       ``doc/integration.rst``
+   * - R8
+     - A core reset can clear the snapshot holding register while the ring copies it, and a
+       ring read then returns a mixture such as 0x0000F0A5.
+     - medium
+     - The holding register, the request toggle and both acknowledge registers are outside
+       the resets (see S3).
+     - bench run ``test=snapshot`` (core reset at each phase of the handshake, every counter
+       read); ring-domain assertion that the holding register is stable during a copy
+   * - R9
+     - After a core reset alone the cleared enable synchronizer makes the first beat wait two
+       cycles.
+     - medium
+     - The enable synchronizer is outside the core reset, and the ready register is loaded
+       one stage early in the reset fan-out.
+     - bench run ``test=core_reset`` (beat offered in the first cycle after the reset ends)
+   * - R10
+     - Conjugating an entry of -64.0 (0x8000) wraps to -64.0, so R(2,3) depends on the input
+       column order.
+     - medium
+     - Gram and R entries saturate symmetrically to plus or minus (2^15 - 1) LSB.
+     - ``model/test_model.py``; bench run ``test=directed`` (the case and its columns swapped)
+
+Lesser findings of the first review:
+
+- The tie rule means the lower antenna index, not the lower position. Orthogonal columns with
+  diagonals 1.25, 1.25, 0.5 and 2.5 give the permutation (2, 0, 1, 3). Covered by
+  ``model/test_model.py`` and bench run ``test=directed``.
+- The model keeps the RTL's stored orientation of every entry, because half-up rounding of a
+  negated value differs from the negated rounding on an exact tie.
+- Reset synchronizers are plain two-stage flip-flops, because no scan flip-flop of the library
+  has an asynchronous reset. A reset therefore needs its clock running.
+- Clock-gate enables include the reset, so a synchronous reset reaches every register-file word.
+- After a scan shift both resets are needed.
+- The pivot-state array has its own whole-context port. The per-port slack report covers it.
+- A counter read shortly after a counter clear or a ring reset returns the value from before
+  it. ``doc/interface.rst`` states the bound.
+- The R word is assembled during step 3; the specification sizes the assembly registers.
+- Utilization is held at 54% as the scan netlist's cell area plus the SRAMs over the core. The
+  placed figure is reported beside it.
+- The Gram channel was widened from 16 to 20 um, to be confirmed at global route.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Port budgets that count from the ``core_clk`` pin would leave the R outputs about 9 ps
+       after 340 ps of insertion delay, and would ask for about 340 ps of hold delay on every
+       input.
+     - high
+     - Port delays count from the mean clock arrival at the block's registers
+       (``at_mean_arrival`` in the SDC, re-read after the clock tree). Port registers are held
+       within 30 ps of the mean. The integration notes state the reference point.
+     - constraints (``constraints/``), sign-off checks ``sdc`` and ``clocks`` after the clock
+       tree (planned)
+   * - S2
+     - A dropped tone shifts every later R result to the wrong tone, because the detector
+       knows tones only by order. A missing TLAST shifts by two.
+     - high
+     - Every dropped tone queues a placeholder result (zero R, identity permutation) in its
+       place, one for each tone index seen in the dropped beats.
+     - ``model/test_model.py`` (framing cases); bench run ``test=framing``
+   * - S3
+     - A core reset can return the snapshot request to 0 while an old request is still inside
+       the ring synchronizer. The core then sees an idle handshake and reloads the holding
+       register on the ring's copy edge.
+     - medium
+     - The request toggle, its acknowledge synchronizer and the ring's acknowledge are outside
+       both resets, so a reset never disturbs the handshake, and it converges from any start
+       state. No wait after the reset is needed.
+     - bench run ``test=snapshot``; ring-domain assertion in ``rtl/ring_node.sv``
