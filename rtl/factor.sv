@@ -1,0 +1,844 @@
+// Sorted QR factorization
+
+module factor #(
+  parameter int CONTEXTS = 6
+) (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+
+  input  logic         load_valid,
+  input  logic [255:0] load_word,
+  output logic         load_take,
+
+  output logic         r_reserve,
+  input  logic         r_space,
+  output logic         r_write,
+  output logic [255:0] r_word,
+
+  output logic         pivot_clamp,
+  output logic         factor_saturated,
+  output logic         factor_idle
+);
+
+  // Reservation table. Every access is given as the cycle of its step, counted from the
+  // pivot-state read (cycle 0), and the port it uses. A context issues a step every frame
+  // of 20 cycles at its own offset, and context c is in step (frame - c) mod 4 while busy.
+  localparam int FRAME = 20;
+  localparam int LAST_STAGE = 23;
+
+  localparam int LANE_READ = 9;                                    // lane j on read port j+1
+  localparam int OLD_READ_0 [3] = '{14, 15, 16};                   // read port 0
+  localparam int OLD_READ_1 = 14;                                  // read port 1
+  localparam int UNLOAD_READ [6] = '{12, 13, 13, 13, 14, 14};
+  localparam int UNLOAD_PORT [6] = '{0, 1, 2, 3, 1, 2};
+  localparam int ROW_WRITE_0 [3] = '{14, 15, 16};                  // write port 0
+  localparam int ROW_WRITE_1 [2] = '{14, 17};                      // write ports 0, 1
+  localparam int ROW_WRITE_2 = 15;                                 // write port 1
+  localparam int PAIR_ISSUE_0 [3] = '{15, 16, 17};                 // result on write port 0
+  localparam int PAIR_ISSUE_1 = 15;                                // result on write port 0
+  localparam int UPDATE_LATENCY = 3;
+  localparam int LOAD_WRITE [6] = '{17, 18, 20, 21, 22, 23};       // write port 1
+  localparam int STATE_REREAD = 14;
+  localparam int STATE_WRITE = 18;
+  localparam int DECIDE = 15;
+  localparam int ASSEMBLY_FIRST = 12;
+  localparam int ASSEMBLY_LAST = 19;
+
+  // Offsets in the frame. They keep the table within its ports at 6, 7 and 8 contexts, and
+  // tone starts at least 8 cycles apart, so one load register and one R word register serve.
+  function automatic int offset(int c);
+    int table8 [8] = '{7, 8, 9, 6, 16, 17, 18, 19};
+    int table7 [8] = '{7, 8, 9, 19, 16, 17, 18, 0};
+    return CONTEXTS == 8 ? table8[c] : table7[c];
+  endfunction
+
+  function automatic logic [2:0] slot_of(logic [1:0] a, logic [1:0] b);
+    logic [1:0] low;
+    logic [1:0] high;
+    low = a < b ? a : b;
+    high = a < b ? b : a;
+    if (low == 2'd0)
+      return 3'(high) - 3'd1;
+    else if (low == 2'd1)
+      return 3'(high) + 3'd1;
+    else
+      return 3'd5;
+  endfunction
+
+  function automatic logic [1:0] column(logic [7:0] perm, int position);
+    return perm[2*position +: 2];
+  endfunction
+
+  function automatic logic [1:0] lane_column(logic [7:0] perm, logic [1:0] step, int lane);
+    return perm[2*(int'(step) + 1 + lane) +: 2];
+  endfunction
+
+  function automatic logic lane_valid(logic [1:0] step, int lane);
+    return int'(step) + lane < 3;
+  endfunction
+
+  initial begin
+    assert (CONTEXTS >= 6 && CONTEXTS <= 8)
+      else $fatal(1, "factor: CONTEXTS must be 6, 7 or 8");
+  end
+
+  // Frame counter
+  logic [4:0] frame_cycle;
+  logic [1:0] frame;
+  logic [4:0] next_cycle;
+  logic [1:0] next_frame;
+
+  assign next_cycle = frame_cycle == 5'(FRAME - 1) ? 5'd0 : frame_cycle + 5'd1;
+  assign next_frame = frame_cycle == 5'(FRAME - 1) ? frame + 2'd1 : frame;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_cycle <= '0;
+      frame <= '0;
+    end else begin
+      frame_cycle <= next_cycle;
+      frame <= next_frame;
+    end
+  end
+
+  // Pick the context that reads its pivot state in the next cycle
+  logic       issue;
+  logic [2:0] issue_context;
+  logic [1:0] issue_step;
+
+  always_comb begin
+    issue = 1'b0;
+    issue_context = '0;
+    issue_step = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (next_cycle == 5'(offset(c))) begin
+        issue = 1'b1;
+        issue_context = 3'(c);
+        issue_step = next_frame - 2'(c);
+      end
+    end
+  end
+
+  // Step control pipeline, index = cycle of the step
+  logic                      state_active;
+  logic                      state_placeholder;
+  logic [1:0]                select_column;
+  logic [7:0]                select_perm;
+  logic [15:0]               select_pivot;
+  logic                      select_clamped;
+  logic                      stage_issue [LAST_STAGE+1];
+  logic [2:0]                stage_context [LAST_STAGE+1];
+  logic [1:0]                stage_step [LAST_STAGE+1];
+  logic                      stage_busy [LAST_STAGE+1];
+  logic                      stage_placeholder [LAST_STAGE+1];
+  logic                      stage_start [LAST_STAGE+1];
+  logic [7:0]                stage_perm [21];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int t = 0; t <= LAST_STAGE; t++) begin
+        stage_issue[t] <= 1'b0;
+        stage_busy[t] <= 1'b0;
+        stage_start[t] <= 1'b0;
+      end
+    end else begin
+      stage_issue[0] <= issue;
+      for (int t = 1; t <= LAST_STAGE; t++) begin
+        stage_issue[t] <= stage_issue[t-1];
+      end
+      stage_busy[0] <= 1'b0;
+      stage_busy[1] <= 1'b0;
+      stage_busy[2] <= stage_issue[1] && state_active;
+      for (int t = 3; t <= LAST_STAGE; t++) begin
+        stage_busy[t] <= stage_busy[t-1];
+      end
+      stage_start[DECIDE+1] <= stage_issue[DECIDE] && stage_step[DECIDE] == 2'd3 && load_valid && r_space;
+      for (int t = DECIDE + 2; t <= LAST_STAGE; t++) begin
+        stage_start[t] <= stage_start[t-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_context[0] <= issue_context;
+    stage_step[0] <= issue_step;
+    for (int t = 1; t <= LAST_STAGE; t++) begin
+      stage_context[t] <= stage_context[t-1];
+      stage_step[t] <= stage_step[t-1];
+    end
+    stage_placeholder[2] <= state_placeholder;
+    for (int t = 3; t <= LAST_STAGE; t++) begin
+      stage_placeholder[t] <= stage_placeholder[t-1];
+    end
+    stage_perm[2] <= select_perm;
+    for (int t = 3; t <= 20; t++) begin
+      stage_perm[t] <= stage_perm[t-1];
+    end
+  end
+
+  // Register file
+  logic [3:0][2:0]  read_context;
+  logic [3:0][2:0]  read_slot;
+  logic [3:0][31:0] read_data;
+  logic [3:0][31:0] read_operand;
+  logic [1:0]       write_enable;
+  logic [1:0][2:0]  write_context;
+  logic [1:0][2:0]  write_slot;
+  logic [1:0][31:0] write_data;
+  logic [2:0]       state_context;
+  logic [75:0]      state_read_data;
+  logic [75:0]      state_operand;
+  logic             state_write_enable;
+  logic [2:0]       state_write_context;
+  logic [75:0]      state_write_data;
+
+  ctx_rf #(
+    .CONTEXTS (CONTEXTS)
+  ) u_ctx_rf (
+    .clk                 (clk),
+    .reset               (reset),
+    .scan_en             (scan_en),
+    .read_context        (read_context),
+    .read_slot           (read_slot),
+    .read_data           (read_data),
+    .write_enable        (write_enable),
+    .write_context       (write_context),
+    .write_slot          (write_slot),
+    .write_data          (write_data),
+    .state_read_context  (state_context),
+    .state_read_data     (state_read_data),
+    .state_write_enable  (state_write_enable),
+    .state_write_context (state_write_context),
+    .state_write_data    (state_write_data)
+  );
+
+  // Pivot-state fields
+  localparam int STATE_PERM = 64;
+  localparam int STATE_STEP = 72;
+  localparam int STATE_ACTIVE = 74;
+  localparam int STATE_PLACEHOLDER = 75;
+  localparam logic [7:0] IDENTITY = 8'b11_10_01_00;
+
+  assign state_active = state_operand[STATE_ACTIVE];
+  assign state_placeholder = state_operand[STATE_PLACEHOLDER];
+
+  // Address the pivot state at cycle 0 and again at the re-read
+  logic state_reread;
+
+  assign state_reread = stage_busy[STATE_REREAD-1];
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      state_context <= '0;
+    else if (issue)
+      state_context <= issue_context;
+    else if (state_reread)
+      state_context <= stage_context[STATE_REREAD-1];
+  end
+
+  // Capture the operands of every port every cycle
+  always_ff @(posedge clk) begin
+    state_operand <= state_read_data;
+    read_operand <= read_data;
+  end
+
+  // Cycle 1: select the pivot
+
+  pivot_select u_pivot_select (
+    .diag         (state_operand[63:0]),
+    .perm         (state_operand[STATE_PERM +: 8]),
+    .step         (stage_step[1]),
+    .pivot_column (select_column),
+    .new_perm     (select_perm),
+    .pivot        (select_pivot),
+    .clamped      (select_clamped)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      pivot_clamp <= 1'b0;
+    else
+      pivot_clamp <= stage_issue[1] && state_active && !state_placeholder && select_clamped;
+  end
+
+  // Cycles 2 to 10: inverse root, pivot held for the row scaling
+  logic [15:0] pivot_delay [2:11];
+  logic [16:0] root;
+  logic [4:0]  root_shift;
+
+  always_ff @(posedge clk) begin
+    pivot_delay[2] <= select_pivot;
+    for (int t = 3; t <= 11; t++) begin
+      pivot_delay[t] <= pivot_delay[t-1];
+    end
+  end
+
+  inv_sqrt u_inv_sqrt (
+    .clk   (clk),
+    .d     (pivot_delay[2]),
+    .y1    (root),
+    .shift (root_shift)
+  );
+
+  // Entry read ports, addressed one cycle ahead of the read
+  logic [3:0]       read_request;
+  logic [3:0][2:0]  next_read_context;
+  logic [3:0][2:0]  next_read_slot;
+
+  always_comb begin
+    read_request = '0;
+    next_read_context = read_context;
+    next_read_slot = read_slot;
+
+    // Pivot row, lane j on port j+1
+    for (int lane = 0; lane < 3; lane++) begin
+      if (stage_busy[LANE_READ-1] && stage_step[LANE_READ-1] != 2'd3
+          && lane_valid(stage_step[LANE_READ-1], lane)) begin
+        read_request[lane+1] = 1'b1;
+        next_read_context[lane+1] = stage_context[LANE_READ-1];
+        next_read_slot[lane+1] = slot_of(column(stage_perm[LANE_READ-1], int'(stage_step[LANE_READ-1])),
+                                         lane_column(stage_perm[LANE_READ-1], stage_step[LANE_READ-1], lane));
+      end
+    end
+
+    // Old entries of the pair updates
+    for (int pair = 0; pair < 3; pair++) begin
+      if (stage_busy[OLD_READ_0[pair]-1] && stage_step[OLD_READ_0[pair]-1] == 2'd0) begin
+        read_request[0] = 1'b1;
+        next_read_context[0] = stage_context[OLD_READ_0[pair]-1];
+        next_read_slot[0] = pair_slot(stage_perm[OLD_READ_0[pair]-1], 2'd0, pair);
+      end
+    end
+    if (stage_busy[OLD_READ_1-1] && stage_step[OLD_READ_1-1] == 2'd1) begin
+      read_request[1] = 1'b1;
+      next_read_context[1] = stage_context[OLD_READ_1-1];
+      next_read_slot[1] = pair_slot(stage_perm[OLD_READ_1-1], 2'd1, 0);
+    end
+
+    // R word, field n holds positions (k, j)
+    for (int field = 0; field < 6; field++) begin
+      if (stage_busy[UNLOAD_READ[field]-1] && stage_step[UNLOAD_READ[field]-1] == 2'd3) begin
+        read_request[UNLOAD_PORT[field]] = 1'b1;
+        next_read_context[UNLOAD_PORT[field]] = stage_context[UNLOAD_READ[field]-1];
+        next_read_slot[UNLOAD_PORT[field]] = field_slot(stage_perm[UNLOAD_READ[field]-1], field);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_context <= '0;
+      read_slot <= '0;
+    end else begin
+      read_context <= next_read_context;
+      read_slot <= next_read_slot;
+    end
+  end
+
+  function automatic logic [2:0] pair_slot(logic [7:0] perm, logic [1:0] step, int pair);
+    int first;
+    int second;
+    first = pair == 2 ? 1 : 0;
+    second = pair == 0 ? 1 : 2;
+    return slot_of(lane_column(perm, step, first), lane_column(perm, step, second));
+  endfunction
+
+  function automatic logic [2:0] field_slot(logic [7:0] perm, int field);
+    int row [6] = '{0, 0, 0, 1, 1, 2};
+    int col [6] = '{1, 2, 3, 2, 3, 3};
+    return slot_of(column(perm, row[field]), column(perm, col[field]));
+  endfunction
+
+  // Cycle 10: orient the pivot row and clear unused lanes
+  logic [31:0] scale_entry [3];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 3; lane++) begin
+      logic [1:0] pivot_col;
+      logic [1:0] lane_col;
+      logic [31:0] value;
+      pivot_col = column(stage_perm[10], int'(stage_step[10]));
+      lane_col = lane_column(stage_perm[10], stage_step[10], lane);
+      value = read_operand[lane+1];
+      if (!stage_busy[10] || stage_step[10] == 2'd3 || !lane_valid(stage_step[10], lane))
+        scale_entry[lane] <= '0;
+      else if (lane_col < pivot_col)
+        scale_entry[lane] <= {16'(-value[31:16]), value[15:0]};
+      else
+        scale_entry[lane] <= value;
+    end
+  end
+
+  // Cycles 11 to 13: row scaling
+  logic [15:0] scaled_diag;
+  logic [31:0] scaled [3];
+  logic        scale_saturated;
+
+  row_scale u_row_scale (
+    .clk       (clk),
+    .y1        (root),
+    .shift     (root_shift),
+    .pivot     (pivot_delay[11]),
+    .entry0    (scale_entry[0]),
+    .entry1    (scale_entry[1]),
+    .entry2    (scale_entry[2]),
+    .r_diag    (scaled_diag),
+    .r_entry0  (scaled[0]),
+    .r_entry1  (scaled[1]),
+    .r_entry2  (scaled[2]),
+    .saturated (scale_saturated)
+  );
+
+  // Hold the scaled row and R(k,k) for the updates and write-back
+  logic [31:0] row_delay [15:17][3];
+  logic [15:0] pivot_root [15:18];
+
+  always_ff @(posedge clk) begin
+    row_delay[15] <= scaled;
+    row_delay[16] <= row_delay[15];
+    row_delay[17] <= row_delay[16];
+    pivot_root[15] <= scaled_diag;
+    for (int t = 16; t <= 18; t++) begin
+      pivot_root[t] <= pivot_root[t-1];
+    end
+  end
+
+  // Cycles 15 to 17: diagonal update from the re-read pivot state
+  logic [15:0] update_diag [3];
+  logic [15:0] updated [3];
+  logic        update_saturated;
+  logic [63:0] diag_delay [16:18];
+
+  always_comb begin
+    for (int lane = 0; lane < 3; lane++) begin
+      if (stage_busy[15] && lane_valid(stage_step[15], lane))
+        update_diag[lane] = state_operand[16*lane_column(stage_perm[15], stage_step[15], lane) +: 16];
+      else
+        update_diag[lane] = '0;
+    end
+  end
+
+  diag_update u_diag_update (
+    .clk       (clk),
+    .r_entry0  (row_delay[15][0]),
+    .r_entry1  (row_delay[15][1]),
+    .r_entry2  (row_delay[15][2]),
+    .diag0     (update_diag[0]),
+    .diag1     (update_diag[1]),
+    .diag2     (update_diag[2]),
+    .new_diag0 (updated[0]),
+    .new_diag1 (updated[1]),
+    .new_diag2 (updated[2]),
+    .saturated (update_saturated)
+  );
+
+  always_ff @(posedge clk) begin
+    diag_delay[16] <= state_operand[63:0];
+    diag_delay[17] <= diag_delay[16];
+    diag_delay[18] <= diag_delay[17];
+  end
+
+  // Cycles 15 to 17: one pair update a cycle
+  logic [2:0]  pair_issue;
+  logic [31:0] pair_left;
+  logic [31:0] pair_right;
+  logic [31:0] pair_old;
+  logic [31:0] pair_result;
+  logic        pair_saturated;
+
+  assign pair_issue[0] = stage_busy[PAIR_ISSUE_0[0]] && stage_step[PAIR_ISSUE_0[0]] <= 2'd1;
+  assign pair_issue[1] = stage_busy[PAIR_ISSUE_0[1]] && stage_step[PAIR_ISSUE_0[1]] == 2'd0;
+  assign pair_issue[2] = stage_busy[PAIR_ISSUE_0[2]] && stage_step[PAIR_ISSUE_0[2]] == 2'd0;
+
+  // The lower stored column is the conjugated factor
+  always_comb begin
+    logic [31:0] first;
+    logic [31:0] second;
+    logic        swap;
+    first = '0;
+    second = '0;
+    swap = 1'b0;
+    pair_old = '0;
+    if (pair_issue[0]) begin
+      first = row_delay[15][0];
+      second = row_delay[15][1];
+      swap = lane_column(stage_perm[15], stage_step[15], 1) < lane_column(stage_perm[15], stage_step[15], 0);
+      pair_old = stage_step[15] == 2'd0 ? read_operand[0] : read_operand[1];
+    end else if (pair_issue[1]) begin
+      first = row_delay[16][0];
+      second = row_delay[16][2];
+      swap = lane_column(stage_perm[16], 2'd0, 2) < lane_column(stage_perm[16], 2'd0, 0);
+      pair_old = read_operand[0];
+    end else if (pair_issue[2]) begin
+      first = row_delay[17][1];
+      second = row_delay[17][2];
+      swap = lane_column(stage_perm[17], 2'd0, 2) < lane_column(stage_perm[17], 2'd0, 1);
+      pair_old = read_operand[0];
+    end
+    pair_left = swap ? second : first;
+    pair_right = swap ? first : second;
+  end
+
+  offdiag_update u_offdiag_update (
+    .clk       (clk),
+    .ra        (pair_left),
+    .rb        (pair_right),
+    .old       (pair_old),
+    .new_entry (pair_result),
+    .saturated (pair_saturated)
+  );
+
+  // Entry writes: scaled rows and pair results on port 0, later rows and loads on port 1
+  logic [7:0]   write_request;
+  logic [255:0] load_hold;
+
+  always_comb begin
+    write_request = '0;
+    write_enable = '0;
+    write_context = '0;
+    write_slot = '0;
+    write_data = '0;
+
+    // Port 0
+    if (stage_busy[ROW_WRITE_0[0]] && stage_step[ROW_WRITE_0[0]] <= 2'd1) begin
+      write_request[0] = 1'b1;
+      write_enable[0] = 1'b1;
+      write_context[0] = stage_context[14];
+      write_slot[0] = row_slot(stage_perm[14], stage_step[14], 0);
+      write_data[0] = scaled[0];
+    end
+    if (stage_busy[ROW_WRITE_0[1]] && stage_step[ROW_WRITE_0[1]] == 2'd0) begin
+      write_request[1] = 1'b1;
+      write_enable[0] = 1'b1;
+      write_context[0] = stage_context[15];
+      write_slot[0] = row_slot(stage_perm[15], 2'd0, 1);
+      write_data[0] = row_delay[15][1];
+    end
+    if (stage_busy[ROW_WRITE_0[2]] && stage_step[ROW_WRITE_0[2]] == 2'd0) begin
+      write_request[2] = 1'b1;
+      write_enable[0] = 1'b1;
+      write_context[0] = stage_context[16];
+      write_slot[0] = row_slot(stage_perm[16], 2'd0, 2);
+      write_data[0] = row_delay[16][2];
+    end
+    for (int pair = 0; pair < 3; pair++) begin
+      int t;
+      t = PAIR_ISSUE_0[pair] + UPDATE_LATENCY;
+      if (stage_busy[t] && (stage_step[t] == 2'd0 || (pair == 0 && stage_step[t] == 2'd1))) begin
+        write_request[3+pair] = 1'b1;
+        write_enable[0] = 1'b1;
+        write_context[0] = stage_context[t];
+        write_slot[0] = pair_slot(stage_perm[t], stage_step[t], pair);
+        write_data[0] = pair_result;
+      end
+    end
+
+    // Port 1
+    if (stage_busy[ROW_WRITE_1[1]] && stage_step[ROW_WRITE_1[1]] == 2'd1) begin
+      write_request[6] = 1'b1;
+      write_enable[1] = 1'b1;
+      write_context[1] = stage_context[17];
+      write_slot[1] = row_slot(stage_perm[17], 2'd1, 1);
+      write_data[1] = row_delay[17][1];
+    end
+    if (stage_busy[ROW_WRITE_2] && stage_step[ROW_WRITE_2] == 2'd2) begin
+      write_request[7] = 1'b1;
+      write_enable[1] = 1'b1;
+      write_context[1] = stage_context[15];
+      write_slot[1] = row_slot(stage_perm[15], 2'd2, 0);
+      write_data[1] = row_delay[15][0];
+    end
+    for (int n = 0; n < 6; n++) begin
+      if (stage_start[LOAD_WRITE[n]]) begin
+        write_enable[1] = 1'b1;
+        write_context[1] = stage_context[LOAD_WRITE[n]];
+        write_slot[1] = 3'(n);
+        write_data[1] = load_hold[64 + 32*n +: 32];
+      end
+    end
+  end
+
+  function automatic logic [2:0] row_slot(logic [7:0] perm, logic [1:0] step, int lane);
+    return slot_of(column(perm, int'(step)), lane_column(perm, step, lane));
+  endfunction
+
+  // Start a tone: take the staged Gram word and reserve its R word
+  always_ff @(posedge clk) begin
+    if (stage_start[DECIDE+1])
+      load_hold <= load_word;
+  end
+
+  assign load_take = stage_start[DECIDE+1];
+  assign r_reserve = stage_start[DECIDE+1];
+
+  // Cycle 18: write back the pivot state
+  logic [15:0] final_diag [4];
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      final_diag[c] = diag_delay[18][16*c +: 16];
+      for (int lane = 0; lane < 3; lane++) begin
+        if (lane_valid(stage_step[18], lane) && lane_column(stage_perm[18], stage_step[18], lane) == 2'(c))
+          final_diag[c] = updated[lane];
+      end
+      if (column(stage_perm[18], int'(stage_step[18])) == 2'(c))
+        final_diag[c] = pivot_root[18];
+    end
+  end
+
+  always_comb begin
+    state_write_enable = 1'b0;
+    state_write_context = stage_context[STATE_WRITE];
+    state_write_data = '0;
+    if (stage_issue[STATE_WRITE] && stage_step[STATE_WRITE] == 2'd3) begin
+      state_write_enable = stage_busy[STATE_WRITE] || stage_start[STATE_WRITE];
+      if (stage_start[STATE_WRITE]) begin
+        state_write_data[63:0] = load_hold[63:0];
+        state_write_data[STATE_PERM +: 8] = IDENTITY;
+        state_write_data[STATE_ACTIVE] = 1'b1;
+        state_write_data[STATE_PLACEHOLDER] = load_hold[15];
+      end
+    end else if (stage_busy[STATE_WRITE]) begin
+      state_write_enable = 1'b1;
+      for (int c = 0; c < 4; c++) begin
+        state_write_data[16*c +: 16] = final_diag[c];
+      end
+      state_write_data[STATE_PERM +: 8] = stage_perm[18];
+      state_write_data[STATE_STEP +: 2] = stage_step[18] + 2'd1;
+      state_write_data[STATE_ACTIVE] = 1'b1;
+      state_write_data[STATE_PLACEHOLDER] = stage_placeholder[18];
+    end
+  end
+
+  // Saturation seen by each context's tone
+  logic [CONTEXTS-1:0] tone_saturated;
+  logic                finish;
+
+  assign finish = stage_busy[STATE_WRITE] && stage_step[STATE_WRITE] == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tone_saturated <= '0;
+    end else begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (finish && stage_context[18] == 3'(c))
+          tone_saturated[c] <= 1'b0;
+        if (stage_busy[14] && stage_context[14] == 3'(c) && scale_saturated)
+          tone_saturated[c] <= 1'b1;
+        if (stage_busy[18] && stage_context[18] == 3'(c) && update_saturated && !finish)
+          tone_saturated[c] <= 1'b1;
+        for (int pair = 0; pair < 3; pair++) begin
+          if (write_request[3+pair] && stage_context[PAIR_ISSUE_0[pair]+UPDATE_LATENCY] == 3'(c) && pair_saturated)
+            tone_saturated[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // R word: one register, because assembly windows (cycles 12 to 19 of step 3) never overlap
+  logic [255:0] assembly;
+
+  always_ff @(posedge clk) begin
+    for (int field = 0; field < 6; field++) begin
+      int t;
+      t = UNLOAD_READ[field] + 1;
+      if (stage_busy[t] && stage_step[t] == 2'd3)
+        assembly[64 + 32*field +: 32] <= stage_placeholder[t] ? '0 : read_operand[UNLOAD_PORT[field]];
+    end
+    if (finish) begin
+      for (int k = 0; k < 4; k++) begin
+        if (stage_placeholder[18])
+          assembly[16*k +: 16] <= {1'b0, 2'(k), 13'd0};
+        else
+          assembly[16*k +: 16] <= {1'b0, column(stage_perm[18], k), final_diag[column(stage_perm[18], k)][12:0]};
+      end
+    end
+  end
+
+  assign r_word = assembly;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      r_write <= 1'b0;
+      factor_saturated <= 1'b0;
+    end else begin
+      r_write <= finish;
+      factor_saturated <= finish && !stage_placeholder[18]
+                          && (tone_saturated[stage_context[18]] || update_saturated);
+    end
+  end
+
+  // Tones between reservation and R word
+  logic [3:0] in_flight;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_flight <= '0;
+      factor_idle <= 1'b1;
+    end else begin
+      in_flight <= in_flight + 4'(r_reserve) - 4'(r_write);
+      factor_idle <= in_flight + 4'(r_reserve) - 4'(r_write) == '0;
+    end
+  end
+
+  // Checks
+`ifndef SYNTHESIS
+  logic [CONTEXTS-1:0][5:0] pending;
+  logic [3:0]               read_was_requested;
+  int                       port_reads [4];
+  int                       port_writes [2];
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      port_reads[q] = 0;
+    end
+    for (int lane = 0; lane < 3; lane++) begin
+      if (stage_busy[LANE_READ-1] && stage_step[LANE_READ-1] != 2'd3 && lane_valid(stage_step[LANE_READ-1], lane))
+        port_reads[lane+1]++;
+    end
+    for (int pair = 0; pair < 3; pair++) begin
+      if (stage_busy[OLD_READ_0[pair]-1] && stage_step[OLD_READ_0[pair]-1] == 2'd0)
+        port_reads[0]++;
+    end
+    if (stage_busy[OLD_READ_1-1] && stage_step[OLD_READ_1-1] == 2'd1)
+      port_reads[1]++;
+    for (int field = 0; field < 6; field++) begin
+      if (stage_busy[UNLOAD_READ[field]-1] && stage_step[UNLOAD_READ[field]-1] == 2'd3)
+        port_reads[UNLOAD_PORT[field]]++;
+    end
+    port_writes[0] = $countones(write_request[5:0]);
+    port_writes[1] = $countones(write_request[7:6]);
+    for (int n = 0; n < 6; n++) begin
+      port_writes[1] += int'(stage_start[LOAD_WRITE[n]]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      for (int q = 0; q < 4; q++) begin
+        assert (port_reads[q] <= 1)
+          else $error("factor: read port %0d requested %0d times", q, port_reads[q]);
+      end
+      for (int p = 0; p < 2; p++) begin
+        assert (port_writes[p] <= 1)
+          else $error("factor: write port %0d requested %0d times", p, port_writes[p]);
+      end
+      assert (!(issue && state_reread))
+        else $error("factor: pivot-state read port requested twice");
+      assert ($countones(pair_issue) <= 1)
+        else $error("factor: pair update requested twice");
+      assert (!(stage_issue[1] && state_active) || state_operand[STATE_STEP +: 2] == stage_step[1])
+        else $error("factor: context %0d in step %0d out of its phase", stage_context[1], state_operand[STATE_STEP +: 2]);
+    end
+  end
+
+  // Track every entry computed but not yet written, and fail a read of it
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending <= '0;
+    end else begin
+      for (int lane = 0; lane < 3; lane++) begin
+        if (stage_busy[14] && stage_step[14] != 2'd3 && lane_valid(stage_step[14], lane))
+          pending[stage_context[14]][row_slot(stage_perm[14], stage_step[14], lane)] <= 1'b1;
+      end
+      for (int pair = 0; pair < 3; pair++) begin
+        if (pair_issue[pair])
+          pending[stage_context[PAIR_ISSUE_0[pair]]][pair_slot(stage_perm[PAIR_ISSUE_0[pair]], stage_step[PAIR_ISSUE_0[pair]], pair)] <= 1'b1;
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (write_enable[p])
+          pending[write_context[p]][write_slot[p]] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      for (int q = 0; q < 4; q++) begin
+        assert (!(read_was_requested[q] && pending[read_context[q]][read_slot[q]]))
+          else $error("factor: context %0d slot %0d read before its update was written", read_context[q], read_slot[q]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      read_was_requested <= '0;
+    else
+      read_was_requested <= read_request;
+  end
+
+  // Walk the table once for every context busy, over the four frames of a tone
+  initial begin
+    int reads [80][4];
+    int writes [80][2];
+    int state_reads [80];
+    int state_writes [80];
+    int pairs [80];
+    int assembly_use [80];
+    int load_use [80];
+    int base;
+    int t;
+    for (int x = 0; x < 80; x++) begin
+      state_reads[x] = 0;
+      state_writes[x] = 0;
+      pairs[x] = 0;
+      assembly_use[x] = 0;
+      load_use[x] = 0;
+      for (int q = 0; q < 4; q++) reads[x][q] = 0;
+      for (int p = 0; p < 2; p++) writes[x][p] = 0;
+    end
+    for (int c = 0; c < CONTEXTS; c++) begin
+      for (int step = 0; step < 4; step++) begin
+        base = FRAME * ((c + step) % 4) + offset(c);
+        state_reads[base % 80]++;
+        state_reads[(base + STATE_REREAD) % 80]++;
+        state_writes[(base + STATE_WRITE) % 80]++;
+        for (int lane = 0; lane < 3 - step; lane++) begin
+          reads[(base + LANE_READ) % 80][lane+1]++;
+        end
+        if (step == 0) begin
+          for (int pair = 0; pair < 3; pair++) begin
+            reads[(base + OLD_READ_0[pair]) % 80][0]++;
+            pairs[(base + PAIR_ISSUE_0[pair]) % 80]++;
+            writes[(base + PAIR_ISSUE_0[pair] + UPDATE_LATENCY) % 80][0]++;
+            writes[(base + ROW_WRITE_0[pair]) % 80][0]++;
+          end
+        end
+        if (step == 1) begin
+          reads[(base + OLD_READ_1) % 80][1]++;
+          pairs[(base + PAIR_ISSUE_1) % 80]++;
+          writes[(base + PAIR_ISSUE_1 + UPDATE_LATENCY) % 80][0]++;
+          writes[(base + ROW_WRITE_1[0]) % 80][0]++;
+          writes[(base + ROW_WRITE_1[1]) % 80][1]++;
+        end
+        if (step == 2) begin
+          writes[(base + ROW_WRITE_2) % 80][1]++;
+        end
+        if (step == 3) begin
+          for (int field = 0; field < 6; field++) begin
+            reads[(base + UNLOAD_READ[field]) % 80][UNLOAD_PORT[field]]++;
+          end
+          for (int n = 0; n < 6; n++) begin
+            writes[(base + LOAD_WRITE[n]) % 80][1]++;
+          end
+          for (t = ASSEMBLY_FIRST; t < ASSEMBLY_LAST; t++) assembly_use[(base + t) % 80]++;
+          for (t = DECIDE + 1; t <= LOAD_WRITE[5]; t++) load_use[(base + t) % 80]++;
+        end
+      end
+    end
+    for (int x = 0; x < 80; x++) begin
+      for (int q = 0; q < 4; q++)
+        assert (reads[x][q] <= 1) else $fatal(1, "factor: table gives read port %0d twice at cycle %0d", q, x);
+      for (int p = 0; p < 2; p++)
+        assert (writes[x][p] <= 1) else $fatal(1, "factor: table gives write port %0d twice at cycle %0d", p, x);
+      assert (state_reads[x] <= 1 && state_writes[x] <= 1 && pairs[x] <= 1)
+        else $fatal(1, "factor: table overlaps the pivot-state ports or pair update at cycle %0d", x);
+      assert (assembly_use[x] <= 1 && load_use[x] <= 1)
+        else $fatal(1, "factor: table overlaps R word or load windows at cycle %0d", x);
+    end
+  end
+`endif
+
+endmodule
