@@ -64,9 +64,10 @@
     "plusargs": [
       "+test=workload",
       "+test=directed",
+      "+test=framing",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
-      "+test=buffers_full",
+      "+test=full",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=enable",
