@@ -7,8 +7,9 @@ module ctx_rf #(
   input  logic            reset,
   input  logic            scan_en,
 
-  input  logic [3:0][2:0] read_context,
-  input  logic [3:0][2:0] read_slot,
+  input  logic [3:0]       read_enable,
+  input  logic [3:0][2:0]  read_context,
+  input  logic [3:0][2:0]  read_slot,
   output logic [3:0][31:0] read_data,
 
   input  logic [1:0]       write_enable,
@@ -16,6 +17,7 @@ module ctx_rf #(
   input  logic [1:0][2:0]  write_slot,
   input  logic [1:0][31:0] write_data,
 
+  input  logic             state_read_enable,
   input  logic [2:0]       state_read_context,
   output logic [75:0]      state_read_data,
 
@@ -25,6 +27,12 @@ module ctx_rf #(
 );
 
   localparam int SLOTS = 6;
+
+  // Read-mux slices, each with its own copy of the port's selects
+  localparam int GROUP_BITS = 8;
+  localparam int GROUPS = 32 / GROUP_BITS;
+  localparam int STATE_GROUP_BITS = 19;
+  localparam int STATE_GROUPS = 76 / STATE_GROUP_BITS;
 
   logic [31:0] entry [CONTEXTS][SLOTS];
   logic [75:0] state [CONTEXTS];
@@ -84,12 +92,66 @@ module ctx_rf #(
     assign state[c] = state_word;
   end
 
-  // Read muxes
+  // Entry read ports
+  // The address is registered as one-hot context and slot selects, copied for every slice of
+  // the mux. The copy registers carry keep, because synthesis would otherwise merge them back
+  // into one register with the full fan-out.
   for (genvar q = 0; q < 4; q++) begin : g_read
-    assign read_data[q] = entry[read_context[q]][read_slot[q]];
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      logic [CONTEXTS-1:0]              context_select;
+      logic [SLOTS-1:0]                 slot_select;
+      logic [SLOTS-1:0][GROUP_BITS-1:0] slot_data;
+      logic [GROUP_BITS-1:0]            group_data;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          context_select <= CONTEXTS'(1);
+          slot_select <= SLOTS'(1);
+        end else if (read_enable[q]) begin
+          context_select <= CONTEXTS'(1) << read_context[q];
+          slot_select <= SLOTS'(1) << read_slot[q];
+        end
+      end
+
+      // Select the context within every slot, then the slot
+      always_comb begin
+        group_data = '0;
+        for (int s = 0; s < SLOTS; s++) begin
+          slot_data[s] = '0;
+          for (int c = 0; c < CONTEXTS; c++) begin
+            slot_data[s] |= {GROUP_BITS{context_select[c]}} & entry[c][s][GROUP_BITS*g +: GROUP_BITS];
+          end
+          group_data |= {GROUP_BITS{slot_select[s]}} & slot_data[s];
+        end
+      end
+
+      assign read_data[q][GROUP_BITS*g +: GROUP_BITS] = group_data;
+    end
   end
 
-  assign state_read_data = state[state_read_context];
+  // Pivot-state read port
+  for (genvar g = 0; g < STATE_GROUPS; g++) begin : g_state_read
+    logic [CONTEXTS-1:0]         context_select;
+    logic [STATE_GROUP_BITS-1:0] group_data;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset)
+        context_select <= CONTEXTS'(1);
+      else if (state_read_enable)
+        context_select <= CONTEXTS'(1) << state_read_context;
+    end
+
+    always_comb begin
+      group_data = '0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        group_data |= {STATE_GROUP_BITS{context_select[c]}} & state[c][STATE_GROUP_BITS*g +: STATE_GROUP_BITS];
+      end
+    end
+
+    assign state_read_data[STATE_GROUP_BITS*g +: STATE_GROUP_BITS] = group_data;
+  end
 
   // Checks
 `ifndef SYNTHESIS
@@ -104,6 +166,12 @@ module ctx_rf #(
       end
       assert (!state_write_enable || int'(state_write_context) < CONTEXTS)
         else $error("ctx_rf: pivot-state write out of range");
+      for (int q = 0; q < 4; q++) begin
+        assert (!read_enable[q] || (int'(read_context[q]) < CONTEXTS && int'(read_slot[q]) < SLOTS))
+          else $error("ctx_rf: read port %0d out of range", q);
+      end
+      assert (!state_read_enable || int'(state_read_context) < CONTEXTS)
+        else $error("ctx_rf: pivot-state read out of range");
     end
   end
 `endif

@@ -28,29 +28,67 @@ module factor #(
   localparam int LAST_STAGE = 23;
 
   localparam int LANE_READ = 9;                                    // lane j on read port j+1
-  localparam int OLD_READ_0 [3] = '{14, 15, 16};                   // read port 0
   localparam int OLD_READ_1 = 14;                                  // read port 1
-  localparam int UNLOAD_READ [6] = '{12, 13, 13, 13, 14, 14};
-  localparam int UNLOAD_PORT [6] = '{0, 1, 2, 3, 1, 2};
-  localparam int ROW_WRITE_0 [3] = '{14, 15, 16};                  // write port 0
-  localparam int ROW_WRITE_1 [2] = '{14, 17};                      // write ports 0, 1
   localparam int ROW_WRITE_2 = 15;                                 // write port 1
-  localparam int PAIR_ISSUE_0 [3] = '{15, 16, 17};                 // result on write port 0
   localparam int PAIR_ISSUE_1 = 15;                                // result on write port 0
   localparam int UPDATE_LATENCY = 3;
-  localparam int LOAD_WRITE [6] = '{17, 18, 20, 21, 22, 23};       // write port 1
   localparam int STATE_REREAD = 14;
   localparam int STATE_WRITE = 18;
   localparam int DECIDE = 15;
   localparam int ASSEMBLY_FIRST = 12;
   localparam int ASSEMBLY_LAST = 19;
 
+  // Per-item cycles of the table
+  function automatic int old_read_0(int pair);                     // read port 0
+    return 14 + pair;
+  endfunction
+
+  function automatic int unload_read(int field);
+    case (field)
+      0:       return 12;
+      1, 2, 3: return 13;
+      default: return 14;
+    endcase
+  endfunction
+
+  function automatic int unload_port(int field);
+    case (field)
+      0:       return 0;
+      1, 4:    return 1;
+      2, 5:    return 2;
+      default: return 3;
+    endcase
+  endfunction
+
+  function automatic int row_write_0(int lane);                    // write port 0
+    return 14 + lane;
+  endfunction
+
+  function automatic int row_write_1(int lane);                    // write ports 0, 1
+    return lane == 0 ? 14 : 17;
+  endfunction
+
+  function automatic int pair_issue_0(int pair);                   // result on write port 0
+    return 15 + pair;
+  endfunction
+
+  function automatic int load_write(int n);                        // write port 1
+    return n < 2 ? 17 + n : 18 + n;
+  endfunction
+
   // Offsets in the frame. They keep the table within its ports at 6, 7 and 8 contexts, and
   // tone starts at least 8 cycles apart, so one load register and one R word register serve.
   function automatic int offset(int c);
-    int table8 [8] = '{7, 8, 9, 6, 16, 17, 18, 19};
-    int table7 [8] = '{7, 8, 9, 19, 16, 17, 18, 0};
-    return CONTEXTS == 8 ? table8[c] : table7[c];
+    case (c)
+      0:       return 7;
+      1:       return 8;
+      2:       return 9;
+      3:       return CONTEXTS == 8 ? 6 : 19;
+      4:       return 16;
+      5:       return 17;
+      6:       return 18;
+      default: return 19;
+    endcase
   endfunction
 
   function automatic logic [2:0] slot_of(logic [1:0] a, logic [1:0] b);
@@ -178,6 +216,7 @@ module factor #(
   end
 
   // Register file
+  logic [3:0]       read_request;
   logic [3:0][2:0]  read_context;
   logic [3:0][2:0]  read_slot;
   logic [3:0][31:0] read_data;
@@ -186,6 +225,7 @@ module factor #(
   logic [1:0][2:0]  write_context;
   logic [1:0][2:0]  write_slot;
   logic [1:0][31:0] write_data;
+  logic             state_read;
   logic [2:0]       state_context;
   logic [75:0]      state_read_data;
   logic [75:0]      state_operand;
@@ -199,6 +239,7 @@ module factor #(
     .clk                 (clk),
     .reset               (reset),
     .scan_en             (scan_en),
+    .read_enable         (read_request),
     .read_context        (read_context),
     .read_slot           (read_slot),
     .read_data           (read_data),
@@ -206,6 +247,7 @@ module factor #(
     .write_context       (write_context),
     .write_slot          (write_slot),
     .write_data          (write_data),
+    .state_read_enable   (state_read),
     .state_read_context  (state_context),
     .state_read_data     (state_read_data),
     .state_write_enable  (state_write_enable),
@@ -224,18 +266,12 @@ module factor #(
   assign state_placeholder = state_operand[STATE_PLACEHOLDER];
 
   // Address the pivot state at cycle 0 and again at the re-read
+  // The register file holds the address, so it is given one cycle ahead of the read.
   logic state_reread;
 
   assign state_reread = stage_busy[STATE_REREAD-1];
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      state_context <= '0;
-    else if (issue)
-      state_context <= issue_context;
-    else if (state_reread)
-      state_context <= stage_context[STATE_REREAD-1];
-  end
+  assign state_read = issue || state_reread;
+  assign state_context = issue ? issue_context : stage_context[STATE_REREAD-1];
 
   // Capture the operands of every port every cycle
   always_ff @(posedge clk) begin
@@ -282,57 +318,44 @@ module factor #(
   );
 
   // Entry read ports, addressed one cycle ahead of the read
-  logic [3:0]       read_request;
-  logic [3:0][2:0]  next_read_context;
-  logic [3:0][2:0]  next_read_slot;
-
+  // A port without a request keeps its address in the register file.
   always_comb begin
     read_request = '0;
-    next_read_context = read_context;
-    next_read_slot = read_slot;
+    read_context = '0;
+    read_slot = '0;
 
     // Pivot row, lane j on port j+1
     for (int lane = 0; lane < 3; lane++) begin
       if (stage_busy[LANE_READ-1] && stage_step[LANE_READ-1] != 2'd3
           && lane_valid(stage_step[LANE_READ-1], lane)) begin
         read_request[lane+1] = 1'b1;
-        next_read_context[lane+1] = stage_context[LANE_READ-1];
-        next_read_slot[lane+1] = slot_of(column(stage_perm[LANE_READ-1], int'(stage_step[LANE_READ-1])),
-                                         lane_column(stage_perm[LANE_READ-1], stage_step[LANE_READ-1], lane));
+        read_context[lane+1] = stage_context[LANE_READ-1];
+        read_slot[lane+1] = slot_of(column(stage_perm[LANE_READ-1], int'(stage_step[LANE_READ-1])),
+                                    lane_column(stage_perm[LANE_READ-1], stage_step[LANE_READ-1], lane));
       end
     end
 
     // Old entries of the pair updates
     for (int pair = 0; pair < 3; pair++) begin
-      if (stage_busy[OLD_READ_0[pair]-1] && stage_step[OLD_READ_0[pair]-1] == 2'd0) begin
+      if (stage_busy[old_read_0(pair)-1] && stage_step[old_read_0(pair)-1] == 2'd0) begin
         read_request[0] = 1'b1;
-        next_read_context[0] = stage_context[OLD_READ_0[pair]-1];
-        next_read_slot[0] = pair_slot(stage_perm[OLD_READ_0[pair]-1], 2'd0, pair);
+        read_context[0] = stage_context[old_read_0(pair)-1];
+        read_slot[0] = pair_slot(stage_perm[old_read_0(pair)-1], 2'd0, pair);
       end
     end
     if (stage_busy[OLD_READ_1-1] && stage_step[OLD_READ_1-1] == 2'd1) begin
       read_request[1] = 1'b1;
-      next_read_context[1] = stage_context[OLD_READ_1-1];
-      next_read_slot[1] = pair_slot(stage_perm[OLD_READ_1-1], 2'd1, 0);
+      read_context[1] = stage_context[OLD_READ_1-1];
+      read_slot[1] = pair_slot(stage_perm[OLD_READ_1-1], 2'd1, 0);
     end
 
     // R word, field n holds positions (k, j)
     for (int field = 0; field < 6; field++) begin
-      if (stage_busy[UNLOAD_READ[field]-1] && stage_step[UNLOAD_READ[field]-1] == 2'd3) begin
-        read_request[UNLOAD_PORT[field]] = 1'b1;
-        next_read_context[UNLOAD_PORT[field]] = stage_context[UNLOAD_READ[field]-1];
-        next_read_slot[UNLOAD_PORT[field]] = field_slot(stage_perm[UNLOAD_READ[field]-1], field);
+      if (stage_busy[unload_read(field)-1] && stage_step[unload_read(field)-1] == 2'd3) begin
+        read_request[unload_port(field)] = 1'b1;
+        read_context[unload_port(field)] = stage_context[unload_read(field)-1];
+        read_slot[unload_port(field)] = field_slot(stage_perm[unload_read(field)-1], field);
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      read_context <= '0;
-      read_slot <= '0;
-    end else begin
-      read_context <= next_read_context;
-      read_slot <= next_read_slot;
     end
   end
 
@@ -345,9 +368,14 @@ module factor #(
   endfunction
 
   function automatic logic [2:0] field_slot(logic [7:0] perm, int field);
-    int row [6] = '{0, 0, 0, 1, 1, 2};
-    int col [6] = '{1, 2, 3, 2, 3, 3};
-    return slot_of(column(perm, row[field]), column(perm, col[field]));
+    case (field)
+      0:       return slot_of(column(perm, 0), column(perm, 1));
+      1:       return slot_of(column(perm, 0), column(perm, 2));
+      2:       return slot_of(column(perm, 0), column(perm, 3));
+      3:       return slot_of(column(perm, 1), column(perm, 2));
+      4:       return slot_of(column(perm, 1), column(perm, 3));
+      default: return slot_of(column(perm, 2), column(perm, 3));
+    endcase
   endfunction
 
   // Cycle 10: orient the pivot row and clear unused lanes
@@ -395,9 +423,11 @@ module factor #(
   logic [15:0] pivot_root [15:18];
 
   always_ff @(posedge clk) begin
-    row_delay[15] <= scaled;
-    row_delay[16] <= row_delay[15];
-    row_delay[17] <= row_delay[16];
+    for (int lane = 0; lane < 3; lane++) begin
+      row_delay[15][lane] <= scaled[lane];
+      row_delay[16][lane] <= row_delay[15][lane];
+      row_delay[17][lane] <= row_delay[16][lane];
+    end
     pivot_root[15] <= scaled_diag;
     for (int t = 16; t <= 18; t++) begin
       pivot_root[t] <= pivot_root[t-1];
@@ -447,9 +477,9 @@ module factor #(
   logic [31:0] pair_result;
   logic        pair_saturated;
 
-  assign pair_issue[0] = stage_busy[PAIR_ISSUE_0[0]] && stage_step[PAIR_ISSUE_0[0]] <= 2'd1;
-  assign pair_issue[1] = stage_busy[PAIR_ISSUE_0[1]] && stage_step[PAIR_ISSUE_0[1]] == 2'd0;
-  assign pair_issue[2] = stage_busy[PAIR_ISSUE_0[2]] && stage_step[PAIR_ISSUE_0[2]] == 2'd0;
+  assign pair_issue[0] = stage_busy[pair_issue_0(0)] && stage_step[pair_issue_0(0)] <= 2'd1;
+  assign pair_issue[1] = stage_busy[pair_issue_0(1)] && stage_step[pair_issue_0(1)] == 2'd0;
+  assign pair_issue[2] = stage_busy[pair_issue_0(2)] && stage_step[pair_issue_0(2)] == 2'd0;
 
   // The lower stored column is the conjugated factor
   always_comb begin
@@ -501,21 +531,21 @@ module factor #(
     write_data = '0;
 
     // Port 0
-    if (stage_busy[ROW_WRITE_0[0]] && stage_step[ROW_WRITE_0[0]] <= 2'd1) begin
+    if (stage_busy[row_write_0(0)] && stage_step[row_write_0(0)] <= 2'd1) begin
       write_request[0] = 1'b1;
       write_enable[0] = 1'b1;
       write_context[0] = stage_context[14];
       write_slot[0] = row_slot(stage_perm[14], stage_step[14], 0);
       write_data[0] = scaled[0];
     end
-    if (stage_busy[ROW_WRITE_0[1]] && stage_step[ROW_WRITE_0[1]] == 2'd0) begin
+    if (stage_busy[row_write_0(1)] && stage_step[row_write_0(1)] == 2'd0) begin
       write_request[1] = 1'b1;
       write_enable[0] = 1'b1;
       write_context[0] = stage_context[15];
       write_slot[0] = row_slot(stage_perm[15], 2'd0, 1);
       write_data[0] = row_delay[15][1];
     end
-    if (stage_busy[ROW_WRITE_0[2]] && stage_step[ROW_WRITE_0[2]] == 2'd0) begin
+    if (stage_busy[row_write_0(2)] && stage_step[row_write_0(2)] == 2'd0) begin
       write_request[2] = 1'b1;
       write_enable[0] = 1'b1;
       write_context[0] = stage_context[16];
@@ -524,7 +554,7 @@ module factor #(
     end
     for (int pair = 0; pair < 3; pair++) begin
       int t;
-      t = PAIR_ISSUE_0[pair] + UPDATE_LATENCY;
+      t = pair_issue_0(pair) + UPDATE_LATENCY;
       if (stage_busy[t] && (stage_step[t] == 2'd0 || (pair == 0 && stage_step[t] == 2'd1))) begin
         write_request[3+pair] = 1'b1;
         write_enable[0] = 1'b1;
@@ -535,7 +565,7 @@ module factor #(
     end
 
     // Port 1
-    if (stage_busy[ROW_WRITE_1[1]] && stage_step[ROW_WRITE_1[1]] == 2'd1) begin
+    if (stage_busy[row_write_1(1)] && stage_step[row_write_1(1)] == 2'd1) begin
       write_request[6] = 1'b1;
       write_enable[1] = 1'b1;
       write_context[1] = stage_context[17];
@@ -550,9 +580,9 @@ module factor #(
       write_data[1] = row_delay[15][0];
     end
     for (int n = 0; n < 6; n++) begin
-      if (stage_start[LOAD_WRITE[n]]) begin
+      if (stage_start[load_write(n)]) begin
         write_enable[1] = 1'b1;
-        write_context[1] = stage_context[LOAD_WRITE[n]];
+        write_context[1] = stage_context[load_write(n)];
         write_slot[1] = 3'(n);
         write_data[1] = load_hold[64 + 32*n +: 32];
       end
@@ -629,7 +659,7 @@ module factor #(
         if (stage_busy[18] && stage_context[18] == 3'(c) && update_saturated && !finish)
           tone_saturated[c] <= 1'b1;
         for (int pair = 0; pair < 3; pair++) begin
-          if (write_request[3+pair] && stage_context[PAIR_ISSUE_0[pair]+UPDATE_LATENCY] == 3'(c) && pair_saturated)
+          if (write_request[3+pair] && stage_context[pair_issue_0(pair)+UPDATE_LATENCY] == 3'(c) && pair_saturated)
             tone_saturated[c] <= 1'b1;
         end
       end
@@ -642,9 +672,9 @@ module factor #(
   always_ff @(posedge clk) begin
     for (int field = 0; field < 6; field++) begin
       int t;
-      t = UNLOAD_READ[field] + 1;
+      t = unload_read(field) + 1;
       if (stage_busy[t] && stage_step[t] == 2'd3)
-        assembly[64 + 32*field +: 32] <= stage_placeholder[t] ? '0 : read_operand[UNLOAD_PORT[field]];
+        assembly[64 + 32*field +: 32] <= stage_placeholder[t] ? '0 : read_operand[unload_port(field)];
     end
     if (finish) begin
       for (int k = 0; k < 4; k++) begin
@@ -684,8 +714,10 @@ module factor #(
 
   // Checks
 `ifndef SYNTHESIS
-  logic [CONTEXTS-1:0][5:0] pending;
+  logic [5:0]               pending [CONTEXTS];
   logic [3:0]               read_was_requested;
+  logic [3:0][2:0]          read_was_context;
+  logic [3:0][2:0]          read_was_slot;
   int                       port_reads [4];
   int                       port_writes [2];
 
@@ -698,19 +730,19 @@ module factor #(
         port_reads[lane+1]++;
     end
     for (int pair = 0; pair < 3; pair++) begin
-      if (stage_busy[OLD_READ_0[pair]-1] && stage_step[OLD_READ_0[pair]-1] == 2'd0)
+      if (stage_busy[old_read_0(pair)-1] && stage_step[old_read_0(pair)-1] == 2'd0)
         port_reads[0]++;
     end
     if (stage_busy[OLD_READ_1-1] && stage_step[OLD_READ_1-1] == 2'd1)
       port_reads[1]++;
     for (int field = 0; field < 6; field++) begin
-      if (stage_busy[UNLOAD_READ[field]-1] && stage_step[UNLOAD_READ[field]-1] == 2'd3)
-        port_reads[UNLOAD_PORT[field]]++;
+      if (stage_busy[unload_read(field)-1] && stage_step[unload_read(field)-1] == 2'd3)
+        port_reads[unload_port(field)]++;
     end
     port_writes[0] = $countones(write_request[5:0]);
     port_writes[1] = $countones(write_request[7:6]);
     for (int n = 0; n < 6; n++) begin
-      port_writes[1] += int'(stage_start[LOAD_WRITE[n]]);
+      port_writes[1] += int'(stage_start[load_write(n)]);
     end
   end
 
@@ -736,7 +768,9 @@ module factor #(
   // Track every entry computed but not yet written, and fail a read of it
   always_ff @(posedge clk) begin
     if (reset) begin
-      pending <= '0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        pending[c] <= '0;
+      end
     end else begin
       for (int lane = 0; lane < 3; lane++) begin
         if (stage_busy[14] && stage_step[14] != 2'd3 && lane_valid(stage_step[14], lane))
@@ -744,7 +778,7 @@ module factor #(
       end
       for (int pair = 0; pair < 3; pair++) begin
         if (pair_issue[pair])
-          pending[stage_context[PAIR_ISSUE_0[pair]]][pair_slot(stage_perm[PAIR_ISSUE_0[pair]], stage_step[PAIR_ISSUE_0[pair]], pair)] <= 1'b1;
+          pending[stage_context[pair_issue_0(pair)]][pair_slot(stage_perm[pair_issue_0(pair)], stage_step[pair_issue_0(pair)], pair)] <= 1'b1;
       end
       for (int p = 0; p < 2; p++) begin
         if (write_enable[p])
@@ -756,8 +790,8 @@ module factor #(
   always_ff @(posedge clk) begin
     if (!reset) begin
       for (int q = 0; q < 4; q++) begin
-        assert (!(read_was_requested[q] && pending[read_context[q]][read_slot[q]]))
-          else $error("factor: context %0d slot %0d read before its update was written", read_context[q], read_slot[q]);
+        assert (!(read_was_requested[q] && pending[read_was_context[q]][read_was_slot[q]]))
+          else $error("factor: context %0d slot %0d read before its update was written", read_was_context[q], read_was_slot[q]);
       end
     end
   end
@@ -767,6 +801,11 @@ module factor #(
       read_was_requested <= '0;
     else
       read_was_requested <= read_request;
+  end
+
+  always_ff @(posedge clk) begin
+    read_was_context <= read_context;
+    read_was_slot <= read_slot;
   end
 
   // Walk the table once for every context busy, over the four frames of a tone
@@ -800,31 +839,31 @@ module factor #(
         end
         if (step == 0) begin
           for (int pair = 0; pair < 3; pair++) begin
-            reads[(base + OLD_READ_0[pair]) % 80][0]++;
-            pairs[(base + PAIR_ISSUE_0[pair]) % 80]++;
-            writes[(base + PAIR_ISSUE_0[pair] + UPDATE_LATENCY) % 80][0]++;
-            writes[(base + ROW_WRITE_0[pair]) % 80][0]++;
+            reads[(base + old_read_0(pair)) % 80][0]++;
+            pairs[(base + pair_issue_0(pair)) % 80]++;
+            writes[(base + pair_issue_0(pair) + UPDATE_LATENCY) % 80][0]++;
+            writes[(base + row_write_0(pair)) % 80][0]++;
           end
         end
         if (step == 1) begin
           reads[(base + OLD_READ_1) % 80][1]++;
           pairs[(base + PAIR_ISSUE_1) % 80]++;
           writes[(base + PAIR_ISSUE_1 + UPDATE_LATENCY) % 80][0]++;
-          writes[(base + ROW_WRITE_1[0]) % 80][0]++;
-          writes[(base + ROW_WRITE_1[1]) % 80][1]++;
+          writes[(base + row_write_1(0)) % 80][0]++;
+          writes[(base + row_write_1(1)) % 80][1]++;
         end
         if (step == 2) begin
           writes[(base + ROW_WRITE_2) % 80][1]++;
         end
         if (step == 3) begin
           for (int field = 0; field < 6; field++) begin
-            reads[(base + UNLOAD_READ[field]) % 80][UNLOAD_PORT[field]]++;
+            reads[(base + unload_read(field)) % 80][unload_port(field)]++;
           end
           for (int n = 0; n < 6; n++) begin
-            writes[(base + LOAD_WRITE[n]) % 80][1]++;
+            writes[(base + load_write(n)) % 80][1]++;
           end
           for (t = ASSEMBLY_FIRST; t < ASSEMBLY_LAST; t++) assembly_use[(base + t) % 80]++;
-          for (t = DECIDE + 1; t <= LOAD_WRITE[5]; t++) load_use[(base + t) % 80]++;
+          for (t = DECIDE + 1; t <= load_write(5); t++) load_use[(base + t) % 80]++;
         end
       end
     end
