@@ -24,10 +24,11 @@ module pivot_select (
 
   // Mark the columns still at positions step to 3
   always_comb begin
-    remaining = '0;
-    for (int i = 0; i < 4; i++) begin
-      if (2'(i) >= step) begin
-        remaining[column_at[i]] = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      remaining[c] = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        if (2'(i) >= step && column_at[i] == 2'(c))
+          remaining[c] = 1'b1;
       end
     end
   end
@@ -60,20 +61,20 @@ module pivot_select (
   end
 
   // Exchange positions step and p
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      position_hit[i] = column_at[i] == pivot_column;
-    end
-  end
+  logic [1:0] step_column;
 
   always_comb begin
-    new_perm = perm;
-    for (int i = 0; i < 4; i++) begin
-      if (position_hit[i]) begin
-        new_perm[2*i +: 2] = column_at[step];
-      end
-    end
-    new_perm[2*step +: 2] = pivot_column;
+    case (step)
+      2'd0: step_column = column_at[0];
+      2'd1: step_column = column_at[1];
+      2'd2: step_column = column_at[2];
+      default: step_column = column_at[3];
+    endcase
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_exchange
+    assign position_hit[i] = column_at[i] == pivot_column;
+    assign new_perm[2*i +: 2] = step == 2'(i) ? pivot_column : position_hit[i] ? step_column : column_at[i];
   end
 
   // Replace a pivot that is not positive by one LSB

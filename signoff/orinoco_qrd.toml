@@ -19,3 +19,4 @@ vars = { MODE = "func" }
 name = "shift"
 sdc = ["constraints/orinoco_qrd.sdc"]
 vars = { MODE = "shift" }
+
