@@ -23,18 +23,25 @@ module gram_array (
   localparam logic signed [15:0] LIMIT = 16'sd32767;
 
   typedef logic [PRODUCT_WIDTH-1:0] product_t;
+  typedef logic [5:0][PRODUCT_WIDTH-1:0] booth_rows_t;
+  typedef logic [12:0][PRODUCT_WIDTH-1:0] tree_rows_t;
+
+  typedef struct packed {
+    product_t sum;
+    product_t carry;
+  } carry_save_t;
 
   // Radix-4 Booth rows of a * b. Each row keeps 13 bits with its sign bit
   // inverted, and the constant SIGN_CORRECTION replaces the sign extension.
   // The negation bit of row j sits in the empty low bits of row j + 1, which
-  // leaves only the last one to the caller.
-  function automatic void booth_rows(
-    input  logic signed [11:0] a,
-    input  logic        [11:0] b,
-    input  logic               negate,
-    output product_t           rows [6],
-    output logic               last_negation
+  // leaves only the last one (b[11] ^ negate) to the caller.
+  function automatic booth_rows_t booth_rows(
+    input logic [11:0] a,
+    input logic [11:0] b,
+    input logic        negate
   );
+    booth_rows_t rows;
+    product_t    row;
     logic [12:0] b_ext;
     logic [12:0] magnitude;
     logic        one;
@@ -55,12 +62,13 @@ module gram_array (
         magnitude = '0;
       if (minus)
         magnitude = ~magnitude;
-      rows[j] = product_t'({!magnitude[12], magnitude[11:0]}) << (2 * j);
+      row = product_t'({!magnitude[12], magnitude[11:0]}) << (2 * j);
       if (j > 0)
-        rows[j][2*j-2] = carry_in;
+        row = row | (product_t'(carry_in) << (2 * j - 2));
+      rows[j] = row;
       carry_in = minus;
     end
-    last_negation = carry_in;
+    return rows;
   endfunction
 
   // Sum of -2^12 over the six rows of both products
@@ -76,25 +84,26 @@ module gram_array (
 
   // Reduce a1 * b1 +/- a2 * b2 + 64 to carry-save form. The 64 is the rounding
   // constant of the next stage, added here where it costs no adder level.
-  function automatic void product_pair(
-    input  logic [11:0] a1,
-    input  logic [11:0] b1,
-    input  logic [11:0] a2,
-    input  logic [11:0] b2,
-    input  logic        subtract,
-    output product_t    sum,
-    output product_t    carry
+  function automatic carry_save_t product_pair(
+    input logic [11:0] a1,
+    input logic [11:0] b1,
+    input logic [11:0] a2,
+    input logic [11:0] b2,
+    input logic        subtract
   );
-    product_t rows [13];
-    product_t next_rows [13];
-    product_t first [6];
-    product_t second [6];
-    logic     first_negation;
-    logic     second_negation;
-    int       count;
-    int       next_count;
-    booth_rows(a1, b1, 1'b0, first, first_negation);
-    booth_rows(a2, b2, subtract, second, second_negation);
+    carry_save_t result;
+    tree_rows_t  rows;
+    tree_rows_t  next_rows;
+    booth_rows_t first;
+    booth_rows_t second;
+    logic        first_negation;
+    logic        second_negation;
+    int          count;
+    int          next_count;
+    first = booth_rows(a1, b1, 1'b0);
+    second = booth_rows(a2, b2, subtract);
+    first_negation = b1[11];
+    second_negation = b2[11] ^ subtract;
     for (int j = 0; j < 6; j++) begin
       rows[j] = first[j];
       rows[6+j] = second[j];
@@ -103,6 +112,7 @@ module gram_array (
     rows[12][11] = first_negation & second_negation;
     rows[12][10] = first_negation ^ second_negation;
     count = 13;
+    next_rows = '0;
     while (count > 2) begin
       next_count = 0;
       for (int k = 0; k + 2 < count; k += 3) begin
@@ -117,8 +127,9 @@ module gram_array (
       rows = next_rows;
       count = next_count;
     end
-    sum = rows[0];
-    carry = rows[1];
+    result.sum = rows[0];
+    result.carry = rows[1];
+    return result;
   endfunction
 
   function automatic logic signed [15:0] clamp(input logic signed [18:0] value);
@@ -263,21 +274,21 @@ module gram_array (
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      product_pair(left_operand[r][11:0], right_operand[r][11:0],
-                   left_operand[r][23:12], right_operand[r][23:12], 1'b0,
-                   real_sum_next[r], real_carry_next[r]);
-      product_pair(left_operand[r][11:0], right_operand[r][23:12],
-                   left_operand[r][23:12], right_operand[r][11:0], 1'b1,
-                   imag_sum_next[r], imag_carry_next[r]);
+      {real_sum_next[r], real_carry_next[r]} = product_pair(left_operand[r][11:0], right_operand[r][11:0],
+                                                            left_operand[r][23:12], right_operand[r][23:12], 1'b0);
+      {imag_sum_next[r], imag_carry_next[r]} = product_pair(left_operand[r][11:0], right_operand[r][23:12],
+                                                            left_operand[r][23:12], right_operand[r][11:0], 1'b1);
     end
   end
 
   always_ff @(posedge clk) begin
     if (operand_valid && !operand_placeholder) begin
-      real_sum <= real_sum_next;
-      real_carry <= real_carry_next;
-      imag_sum <= imag_sum_next;
-      imag_carry <= imag_carry_next;
+      for (int r = 0; r < 4; r++) begin
+        real_sum[r] <= real_sum_next[r];
+        real_carry[r] <= real_carry_next[r];
+        imag_sum[r] <= imag_sum_next[r];
+        imag_carry[r] <= imag_carry_next[r];
+      end
     end
   end
 
@@ -417,13 +428,16 @@ module gram_array (
       entry_field = {imag_total, real_total};
   end
 
+  // Write each field through a constant select. A variable part-select here
+  // becomes a shift by a negative amount in the Yosys netlist, and Verilator
+  // evaluates that netlist wrongly.
   always_ff @(posedge clk) begin
-    if (total_valid) begin
-      if (entry_diagonal)
-        assembly_word[16*total_entry[1:0] +: 16] <= entry_field[15:0];
-      else
-        assembly_word[64 + 32*(int'(total_entry) - 4) +: 32] <= entry_field;
-    end
+    for (int e = 0; e < 4; e++)
+      if (total_valid && total_entry == 4'(e))
+        assembly_word[16*e +: 16] <= entry_field[15:0];
+    for (int e = 4; e < ENTRIES; e++)
+      if (total_valid && total_entry == 4'(e))
+        assembly_word[64 + 32*(e - 4) +: 32] <= entry_field;
   end
 
   always_ff @(posedge clk) begin
