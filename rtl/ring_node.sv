@@ -60,6 +60,7 @@ module ring_node #(
   logic             copy;
   logic [1:0]       copy_holdoff;
   logic [5:0][31:0] shadow_count;
+  logic [31:0]      shadow_word [6];
   logic [12:0]      shadow_last_tone;
   logic             input_enable;
   logic [3:0]       in_hop;
@@ -173,17 +174,21 @@ module ring_node #(
   assign control_write = ring_in_valid && input_enable && perform && in_write && (in_address == ADDRESS_CONTROL);
 
   // Read the addressed register after the write
+  for (genvar i = 0; i < 6; i++) begin : g_shadow_word
+    assign shadow_word[i] = shadow_count[i];
+  end
+
   always_comb begin
     case (in_address)
       ADDRESS_ID:          read_value = ID_VALUE;
       ADDRESS_CONTROL:     read_value = {30'd0, control_write ? in_control : control};
       ADDRESS_STATUS:      read_value = {30'd0, status};
-      ADDRESS_TONES_IN:    read_value = shadow_count[0];
-      ADDRESS_TONES_OUT:   read_value = shadow_count[1];
-      ADDRESS_GRAM_SAT:    read_value = shadow_count[2];
-      ADDRESS_FACTOR_SAT:  read_value = shadow_count[3];
-      ADDRESS_PIVOT_CLAMP: read_value = shadow_count[4];
-      ADDRESS_FRAMING_ERR: read_value = shadow_count[5];
+      ADDRESS_TONES_IN:    read_value = shadow_word[0];
+      ADDRESS_TONES_OUT:   read_value = shadow_word[1];
+      ADDRESS_GRAM_SAT:    read_value = shadow_word[2];
+      ADDRESS_FACTOR_SAT:  read_value = shadow_word[3];
+      ADDRESS_PIVOT_CLAMP: read_value = shadow_word[4];
+      ADDRESS_FRAMING_ERR: read_value = shadow_word[5];
       ADDRESS_LAST_TONE:   read_value = {19'd0, shadow_last_tone};
       default:             read_value = '0;
     endcase

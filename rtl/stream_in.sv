@@ -105,14 +105,10 @@ module stream_in (
 
   assign write_select_next = write_select ^ (close_tone || close_placeholder);
 
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      buffer_full_next[b] = buffer_full[b];
-      if (take_tone && read_select == b[0])
-        buffer_full_next[b] = 1'b0;
-      if ((close_tone || close_placeholder) && write_select == b[0])
-        buffer_full_next[b] = 1'b1;
-    end
+  // Fill a buffer on a close, empty it on a take
+  for (genvar b = 0; b < 2; b++) begin : g_buffer_full
+    assign buffer_full_next[b] = ((close_tone || close_placeholder) && write_select == 1'(b))
+                              || (buffer_full[b] && !(take_tone && read_select == 1'(b)));
   end
 
   always_ff @(posedge clk) begin
@@ -217,7 +213,7 @@ module stream_in (
 
   // Checks
 `ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!reset) begin
       assert (!(s_axis_tready && beat_held))
         else $error("stream_in: beat register overwritten");

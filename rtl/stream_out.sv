@@ -36,13 +36,12 @@ module stream_out (
   assign clear = reset || reset_early;
 
   // Split the permutation off the diagonal fields
-  always_comb begin
-    low_half = out_word[127:0];
-    for (int k = 0; k < 4; k++) begin
-      low_half[16*k+13 +: 3] = 3'b000;
-      permutation[2*k +: 2]  = out_word[16*k+13 +: 2];
-    end
+  for (genvar k = 0; k < 4; k++) begin : g_diagonal
+    assign low_half[16*k +: 16]  = out_word[16*k +: 16] & 16'h1FFF;
+    assign permutation[2*k +: 2] = out_word[16*k+13 +: 2];
   end
+
+  assign low_half[127:64] = out_word[127:64];
 
   // Form the beat that follows a handshake and the beat that follows a stall
   assign showing_low = m_axis_tvalid && !m_axis_tlast;

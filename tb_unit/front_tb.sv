@@ -187,6 +187,26 @@ module front_tb;
     load_take <= load_valid && $urandom_range(99) < take_percent;
   end
 
+  // Refill time of the staging register after a take, while words are stored
+  int refill_wait = -1;
+  int refill_worst = 0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      refill_wait <= -1;
+    end else if (load_valid && load_take && u_gram_buf.stored != '0) begin
+      refill_wait <= 0;
+    end else if (refill_wait >= 0) begin
+      if (load_valid) begin
+        if (refill_wait + 1 > refill_worst)
+          refill_worst <= refill_wait + 1;
+        refill_wait <= -1;
+      end else begin
+        refill_wait <= refill_wait + 1;
+      end
+    end
+  end
+
   // Status pulse counters
   int accepted_count = 0;
   int framing_count = 0;
@@ -377,6 +397,10 @@ module front_tb;
     take_percent = 50;
     wait_drained(200000);
     check_counts(FILL_SEGMENT, "fill");
+
+    // The factorization needs the next word within 7 cycles of a take
+    $display("refill: next word staged at most %0d cycles after a take", refill_worst);
+    check(refill_worst > 0 && refill_worst <= 7, $sformatf("refill takes %0d cycles, limit 7", refill_worst));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
