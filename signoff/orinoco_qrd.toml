@@ -10,13 +10,43 @@ gds = "build/flow/results/asap7/orinoco_qrd/base/6_final.gds"
 name = "fakeram7_64x256"
 model = ["rtl/fakeram7_64x256.sv"]
 
+# The SDC reads the mode from SIGNOFF_MODE.
 [[mode]]
 name = "func"
 sdc = ["constraints/orinoco_qrd.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/orinoco_qrd.sdc"]
-vars = { MODE = "shift" }
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace every flip-flop after synthesis, clock gates take scan_en on their test enable, and the chains are stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into the two-stage synchronizer of its own clock (u_core_reset, u_ring_reset)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.control*"]
+reason = "CONTROL enable and clear, ring to core through u_ring_node.u_control_sync, not cleared by the core reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.reset*", "u_ring_node.idle_sample*"]
+reason = "STATUS core_in_reset and idle, core to ring through u_ring_node.u_status_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request*", "u_ring_node.acknowledge*"]
+reason = "snapshot request toggle (core to ring, u_request_sync) and acknowledge toggle (ring to core, u_acknowledge_sync), outside both resets"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.hold_count*", "u_ring_node.hold_last_tone*"]
+reason = "holding register, loaded only when the synchronized acknowledge equals the request, and copied into the shadows when u_request_sync shows a new request"

@@ -1,0 +1,69 @@
+# orinoco_qrd flow settings
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = orinoco_qrd
+export DESIGN_NICKNAME  = orinoco_qrd
+
+PROJECT_DIR            := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export QRD_FLOW_DIR     = $(PROJECT_DIR)/flow
+
+# Sources
+# rtl/fakeram7_64x256.sv is the simulation model, so synthesis takes the
+# platform's black box instead.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES   ?= $(filter-out %/fakeram7_64x256.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE         = $(PROJECT_DIR)/constraints/orinoco_qrd.sdc
+export QRD_SDC_FILE     = $(SDC_FILE)
+export QRD_SDC_MODE     = flow
+
+# Libraries
+export CORNER           = WC
+export ASAP7_USE_VT     = LVT SLVT
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# Synthesis
+# The stock adder map and ABC inside synth give slow multipliers on this kit, so
+# both are off and the flow's own ABC pass maps for delay at the target period.
+export SYNTH_SCRIPT     = $(QRD_FLOW_DIR)/synth.tcl
+# The slang frontend gives every instance its own copy of a module, so the clock
+# gate wrapper is read as a black box and replaced by the kit's cell.
+export SYNTH_BLACKBOXES = clock_gate
+export SYNTH_ARGS       = -noabc
+export ADDER_MAP_FILE   =
+export ABC_AREA         = 0
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export QRD_CLOCKGATE_MIN_FLOPS = 16
+
+# Floorplan
+# Core 1.3:1 at 54% from the trial synthesis: 10,635 um2 of cells, 11,410 with
+# scan flops, ties and floorplan sizing, and 9,337 um2 of SRAM give 38,420 um2,
+# which is 223.45 x 171.99 um on the site grid.
+export DIE_AREA        ?= 0 0 225.612 174.15
+export CORE_AREA       ?= 1.08 1.08 224.532 173.07
+export PRE_FLOORPLAN_TCL   = $(QRD_FLOW_DIR)/pre_floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(QRD_FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(QRD_FLOW_DIR)/macro_place.tcl
+export QRD_MACRO_HALO   = 2
+export MACRO_ROWS_HALO_X = $(QRD_MACRO_HALO)
+export MACRO_ROWS_HALO_Y = $(QRD_MACRO_HALO)
+export PDN_TCL          = $(QRD_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL     = $(QRD_FLOW_DIR)/check_supply.tcl
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(QRD_FLOW_DIR)/pin_place.tcl
+export IO_PLACER_H      = M4
+export IO_PLACER_V      = M5
+
+# Global placement
+export PLACE_DENSITY    = 0.55
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL     = $(QRD_FLOW_DIR)/post_cts.tcl

@@ -1,0 +1,49 @@
+# Physical flow targets
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_WORK    ?= $(CURDIR)/build/flow
+FLOW_CORES   ?= 8
+FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/orinoco_qrd/base
+FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/orinoco_qrd/base
+FLOW_PLACED   = $(FLOW_RESULTS)/3_3_place_gp.odb
+FLOW_SIGNOFF ?= signoff/orinoco_qrd.toml
+
+# The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no
+# scan twin, which leaves every flop a DFFHQN that scan_replace.tcl can swap, and
+# the SLVT flops are barred so that timing repair keeps every flop LVT.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFHQN*_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: synth floorplan place early check-early check-floorplan timing-place clean-flow
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) 3_3_place_gp
+
+early: place
+	signoff validate $(FLOW_SIGNOFF)
+	signoff run $(FLOW_SIGNOFF) --early $(FLOW_PLACED)
+
+# CHECK_EXPECT="s_axis_*=east" shows the check failing on a wrong expected edge.
+check-floorplan: place
+	QRD_ODB=$(FLOW_PLACED) $(if $(CHECK_EXPECT),QRD_EXPECT='$(CHECK_EXPECT)') \
+	openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
+
+timing-place: place
+	QRD_ODB=$(FLOW_PLACED) QRD_REPORTS=$(FLOW_REPORTS) QRD_SDC_MODE=func FLOW_HOME=$(FLOW_HOME) \
+	openroad -no_init -no_splash -exit -threads $(FLOW_CORES) flow/report_timing.tcl
+
+clean-flow:
+	rm -rf $(FLOW_WORK)
+
+check-early: early
