@@ -30,7 +30,7 @@ bench:
 
 # sign-off checks that need only the sources
 check-rtl:
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/rtl
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/rtl
 
 include flow/flow.mk
 
