@@ -1,0 +1,50 @@
+The outline follows from the trial synthesis (``runs/003-trial-placement.rst``). The scan
+netlist's standard cells take 11,194 um2 and the six SRAMs 9,337 um2 (6 x 33.25 x 46.8 um), so
+54% utilization asks for a core of 38,020 um2. At 1.3:1 on the placement grid that is a core of
+223.45 x 171.99 um (38,432 um2) at an offset of 1.08 um, in a die of 225.61 x 174.15 um. This
+is larger than the plan's 198 x 153 um because the cells came out at about 81,000 instead of
+50,000. Utilization is counted as the flow counts it, the scan netlist's cell area plus the SRAMs
+over the core, and is reported beside the placed figure, which also holds taps, end caps and port
+buffers. The outline is fixed at RTL freeze.
+
+==================  =========================================================================
+Region              Place
+==================  =========================================================================
+Gram buffer         2x2 block in the northwest: banks 0 and 1 flush with the west core edge,
+                    mirrored (MY) so their pins face east; banks 2 and 3 unmirrored (R0, pins
+                    west) across a 20 um channel, which holds the write fan-out, the read
+                    multiplexer and the hold buffers of the SRAM inputs
+R buffer            banks 0 and 1 stacked in the northeast, mirrored (MY, pins east), 15 um
+                    from the east core edge, which leaves a channel for the staging and output
+                    registers
+channel input and   southwest, beside the ``s_axis`` pins below the Gram buffer
+Gram array
+register file and   centre, full height; the global placer puts them by their connections
+factorization
+register ring       south centre, beside its pins
+==================  =========================================================================
+
+Both SRAM stacks are flush with the north core edge. Each SRAM keeps a 2 um halo, and lies flush
+with a core edge or at least 14 um from it, because rows narrower than 14 um beside a macro get no
+tap cell. In y the SRAMs sit on a 2.16 um grid, where the 0.27 um rows meet the 0.048 um M4
+tracks of the SRAM pins.
+
+The channel stream pins are on the west edge below the Gram buffer and the R stream pins on the
+east edge, both on M4. The ring, scan and reset pins are on the south edge on M5, with
+``core_clk`` and ``core_rst_n`` at its west end. Signals route on M2 to M7. The power grid has
+rails on M1 and M2, 0.12 um M5 straps on a 10.8 um pitch (5.4 um over the SRAMs, whose supply
+pins run on M4), and a mesh of 1.6 um straps on a 20 um pitch on M8 and M9. The M9 straps are the
+block's power pins. The vias from M5 to M8 are spaced 80 nm apart and those from M8 to M9 114 nm
+apart, as the DRC deck requires. The mesh is to be sized again from the first power figure.
+
+Clock
+~~~~~
+
+``core_clk`` enters at the southwest corner, about 340 um of wire from the farthest SRAM clock
+pin. The plan is a buffered trunk on M6 and M7 to the centroid of the sinks, and a tree from there,
+with at most 70 ps for the trunk and 270 ps for the tree, inside the 350 ps insertion limit, and
+at most 80 ps of skew. Trunk and tree buffers and clock gates may be SLVT and count in the SLVT
+share, while flip-flops, hold buffers and taps stay LVT. The SRAM clock pins are taken off the
+tree builder's macro tree and hung on the register tree afterwards. The project's own script
+measures insertion delay and skew over every register and SRAM clock pin at SS and FF. The clock
+tree is not built yet.
