@@ -115,8 +115,8 @@ R word bits                Content
 
 Each off-diagonal field has the real part in its low 16 bits and the imaginary part in its high
 16 bits. All values are 16-bit two's complement with 9 fractional bits and lie within plus or
-minus (2^15 - 1) LSB. R(k, k) is never negative and is at most 8.0 (4096 LSB), so bits 15:13 of each
-diagonal field are 0.
+minus (2^15 - 1) LSB. R(k, k) is never negative and is at most 8.0 (4096 LSB), so bits
+15:13 of each diagonal field are 0.
 
 ``m_axis_tuser[2k+1:2k]`` is the antenna (column of H) at position *k*. With perm[k] read this
 way, R^H R = P^T G P, where (P^T G P)(i, j) = G(perm[i], perm[j]) and G = H^H H + sigma^2 I.
@@ -134,7 +134,9 @@ its clock running.
 ==========================================  ================================================
 Event (edges of the domain's clock)         Effect
 ==========================================  ================================================
-pin sampled low at edge E0                  internal reset high after E2; registers cleared at E3
+pin sampled low at edge E0                  internal reset high after E2; registers cleared at E3,
+                                            except ``m_axis_tvalid``, which is 0 from E2 on, so
+                                            no beat is taken while the internal reset is high
 pin sampled high at edge F0                 internal reset low after F2
 first cycle after the internal reset falls  a transfer offered then (taken at edge F3) is
                                             accepted: ``s_axis_tready`` for the core domain
@@ -211,8 +213,9 @@ two-stage synchronizer into the ring domain, so they lag the core domain by up t
 ``ring_clk`` cycles.
 
 The counters are 32 bits wide, count in the core domain and stop at all ones. They clear on a
-core reset and are held at 0 while ``CONTROL.clear`` is 1. The ring reads a snapshot of them,
-so a read returns values at most eight ``ring_clk`` cycles old. A read within that time after a
+core reset and are held at 0 while ``CONTROL.clear`` is 1. ``LAST_TONE`` clears with them. The ring reads a snapshot of them,
+so a read returns values at most eight ``ring_clk`` cycles old. The ring copies the holding
+register at most once every three ``ring_clk`` cycles. A read within that time after a
 counter clear or a ring reset can still return the value from before it. A snapshot is always
 consistent: every counter in it was copied from one load of the holding register.
 

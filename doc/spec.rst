@@ -223,8 +223,11 @@ holding register (counters)     core to ring held data, copied when the synchron
 The counters reach the ring by a free-running snapshot. The core loads the holding register and
 inverts the request when the synchronized acknowledge equals the request. The ring copies the
 holding register into its shadows when the synchronized request differs from its acknowledge,
-and then sets the acknowledge to the request. The holding register, the request and both
-acknowledge registers are outside both resets, so a reset of either domain never interrupts a
+and then sets the acknowledge to the request, at most once every three ``ring_clk`` cycles. A
+single request never returns sooner, so the hold-off costs nothing in normal operation, but it
+merges the extra requests that a random start (power-up or a scan shift) can leave circulating in
+the loop, which would otherwise keep the ring copying while the core reloads. The holding
+register, the request and both acknowledge registers are outside both resets, so a reset of either domain never interrupts a
 copy (design review R8 and S3). The handshake settles from any start state, as after power-up or
 a scan shift. Ring reads therefore never wait for the core domain.
 
