@@ -1,0 +1,46 @@
+Runs
+====
+
+Each run that decided something has a record beside this file. Slack figures are at SS with 5%
+OCV, 10% on the SRAMs and 28 ps of setup uncertainty, from the flow's own timing in mode ``func``
+unless a record says otherwise. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - 001 first synthesis
+     - ``cef7ecc``
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 81,420 cells, 19,548 um2 with SRAMs
+   * - 002 synthesized form
+     - ``f9610d5``
+     - RTL checks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 003 trial placement
+     - ``0b30093``
+     - global placement
+     - -7.2
+     - -0.0
+     - +10.7
+     - \-
+     - \-
+     - 82,920 cells placed, 11,328 um2; 53.4% utilization
