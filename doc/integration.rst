@@ -7,11 +7,11 @@ and registers are in ``doc/interface.rst``.
 Views
 -----
 
-``make handoff`` builds the views from the signed-off layout: GDS, LEF, the final netlist, SPEF,
-the SDC of each mode and Liberty timing models at SS and FF. Each Liberty view is written in an
-OpenROAD session of its own with one corner loaded, from an SDC without driving cells, so that the
-fast view carries the fast clock-to-output delays. Figures that rest on the SRAMs' typical-only
-view are estimates.
+The hand-off views are GDS, LEF, the final netlist, SPEF, the SDC of each mode and Liberty timing
+models at SS and FF. Each Liberty view is to be written in an OpenROAD session of its own with one
+corner loaded, from an SDC without driving cells, so that the fast view carries the fast
+clock-to-output delays. The layout has not reached routing yet, so no view is built so far.
+Figures that rest on the SRAMs' typical-only view are estimates.
 
 Clock reference point
 ---------------------
@@ -62,4 +62,4 @@ Scan
 ----
 
 Eight chains run on ``core_clk`` and one on ``ring_clk``, shifted at 100 MHz with ``scan_en`` = 1.
-Chain lengths and their order are in the scan report that ``make handoff`` writes.
+Chain lengths and their order will be in the scan report of the routed layout.
