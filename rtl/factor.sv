@@ -481,33 +481,56 @@ module factor #(
   assign pair_issue[1] = stage_busy[pair_issue_0(1)] && stage_step[pair_issue_0(1)] == 2'd0;
   assign pair_issue[2] = stage_busy[pair_issue_0(2)] && stage_step[pair_issue_0(2)] == 2'd0;
 
-  // The lower stored column is the conjugated factor
-  always_comb begin
-    logic [31:0] first;
-    logic [31:0] second;
-    logic        swap;
-    first = '0;
-    second = '0;
-    swap = 1'b0;
-    pair_old = '0;
-    if (pair_issue[0]) begin
-      first = row_delay[15][0];
-      second = row_delay[15][1];
-      swap = lane_column(stage_perm[15], stage_step[15], 1) < lane_column(stage_perm[15], stage_step[15], 0);
-      pair_old = stage_step[15] == 2'd0 ? read_operand[0] : read_operand[1];
-    end else if (pair_issue[1]) begin
-      first = row_delay[16][0];
-      second = row_delay[16][2];
-      swap = lane_column(stage_perm[16], 2'd0, 2) < lane_column(stage_perm[16], 2'd0, 0);
-      pair_old = read_operand[0];
-    end else if (pair_issue[2]) begin
-      first = row_delay[17][1];
-      second = row_delay[17][2];
-      swap = lane_column(stage_perm[17], 2'd0, 2) < lane_column(stage_perm[17], 2'd0, 1);
-      pair_old = read_operand[0];
+  // Register the operand selects a cycle ahead, from the stage before each issue cycle
+  // The selects are one-hot over the six row sources, so the operands pass a single AND-OR level
+  // between their registers and the first multiplier stage. The lower stored column is the
+  // conjugated factor, so a swap exchanges the two sources.
+  logic [5:0] left_pick;
+  logic [5:0] right_pick;
+  logic [1:0] old_pick;
+
+  always_ff @(posedge clk) begin
+    logic issue_0;
+    logic issue_1;
+    logic issue_2;
+    logic swap_0;
+    logic swap_1;
+    logic swap_2;
+    issue_0 = stage_busy[pair_issue_0(0)-1] && stage_step[pair_issue_0(0)-1] <= 2'd1;
+    issue_1 = stage_busy[pair_issue_0(1)-1] && stage_step[pair_issue_0(1)-1] == 2'd0;
+    issue_2 = stage_busy[pair_issue_0(2)-1] && stage_step[pair_issue_0(2)-1] == 2'd0;
+    swap_0 = lane_column(stage_perm[14], stage_step[14], 1) < lane_column(stage_perm[14], stage_step[14], 0);
+    swap_1 = lane_column(stage_perm[15], 2'd0, 2) < lane_column(stage_perm[15], 2'd0, 0);
+    swap_2 = lane_column(stage_perm[16], 2'd0, 2) < lane_column(stage_perm[16], 2'd0, 1);
+    if (reset) begin
+      left_pick <= '0;
+      right_pick <= '0;
+      old_pick <= '0;
+    end else begin
+      left_pick <= {issue_2 && swap_2, issue_2 && !swap_2, issue_1 && swap_1, issue_1 && !swap_1, issue_0 && swap_0, issue_0 && !swap_0};
+      right_pick <= {issue_2 && !swap_2, issue_2 && swap_2, issue_1 && !swap_1, issue_1 && swap_1, issue_0 && !swap_0, issue_0 && swap_0};
+      old_pick <= {issue_0 && stage_step[14] != 2'd0, (issue_0 && stage_step[14] == 2'd0) || issue_1 || issue_2};
     end
-    pair_left = swap ? second : first;
-    pair_right = swap ? first : second;
+  end
+
+  // Row sources in pick order: lanes 0 and 1 at cycle 15, 0 and 2 at 16, 1 and 2 at 17
+  logic [31:0] pick_source [6];
+
+  assign pick_source[0] = row_delay[15][0];
+  assign pick_source[1] = row_delay[15][1];
+  assign pick_source[2] = row_delay[16][0];
+  assign pick_source[3] = row_delay[16][2];
+  assign pick_source[4] = row_delay[17][1];
+  assign pick_source[5] = row_delay[17][2];
+
+  always_comb begin
+    pair_left = '0;
+    pair_right = '0;
+    for (int k = 0; k < 6; k++) begin
+      pair_left = pair_left | ({32{left_pick[k]}} & pick_source[k]);
+      pair_right = pair_right | ({32{right_pick[k]}} & pick_source[k]);
+    end
+    pair_old = ({32{old_pick[0]}} & read_operand[0]) | ({32{old_pick[1]}} & read_operand[1]);
   end
 
   offdiag_update u_offdiag_update (
@@ -760,6 +783,8 @@ module factor #(
         else $error("factor: pivot-state read port requested twice");
       assert ($countones(pair_issue) <= 1)
         else $error("factor: pair update requested twice");
+      assert ((|left_pick[1:0]) == pair_issue[0] && (|left_pick[3:2]) == pair_issue[1] && (|left_pick[5:4]) == pair_issue[2])
+        else $error("factor: registered pair selects disagree with the pair issue");
       assert (!(stage_issue[1] && state_active) || state_operand[STATE_STEP +: 2] == stage_step[1])
         else $error("factor: context %0d in step %0d out of its phase", stage_context[1], state_operand[STATE_STEP +: 2]);
     end
