@@ -44,3 +44,12 @@ unless a record says otherwise. A dash means the stage was not reached.
      - \-
      - \-
      - 82,920 cells placed, 11,328 um2; 53.4% utilization
+   * - 004 operand picks
+     - ``886a28b``
+     - global placement
+     - +52.7
+     - 0.0
+     - +10.6
+     - \-
+     - \-
+     - 81,533 cells placed, 11,221 um2; 53.5% utilization

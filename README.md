@@ -9,7 +9,7 @@ clock. The block is **not signed off**: it has reached global placement.
 
 ![Placement](runs/placement.png)
 
-*Global placement of run 003 (commit `0b30093`, `runs/003-trial-placement.rst`): SRAMs in blue,
+*Global placement of run 004 (commit `886a28b`, `runs/004-operand-picks.rst`): SRAMs in blue,
 cell density in green, north up. Gram buffer in the northwest, R buffer in the northeast.*
 
 ## Targets and results
@@ -20,12 +20,12 @@ cell density in green, north up. Gram buffer in the northwest, R buffer in the n
 | Bit-exact results | every tone equal to the model | 11 of 11 bench runs pass | `signoff --only bench`, `f9610d5` |
 | Mutants | 26 of 30 and 14 of 20 caught | pass, 2 survivors (explained in `runs/002-synthesized-form.rst`) | `signoff --only mutants`, `f9610d5` |
 | Line and branch coverage | 90% | pass | `signoff --only coverage`, `f9610d5` |
-| Planned size | about 50,000 cells | 79,282 cells after synthesis (planned size corrected) | run 003, `0b30093` |
-| core_clk at SS with OCV | 941 ps, no negative slack | -7.2 ps WNS at global placement, ideal clocks (trial aim: -47 ps) | run 003, `0b30093` |
-| Utilization | 54% | 53.4% as the flow counts, 53.8% placed | run 003, `0b30093` |
-| Hold | no negative slack at SS and FF | +10.7 ps at SS, ideal clocks; FF not run | run 003, `0b30093` |
+| Planned size | about 50,000 cells | 79,558 cells after synthesis (planned size corrected) | run 004, `886a28b` |
+| core_clk at SS with OCV | 941 ps, no negative slack | +52.7 ps WNS at global placement, ideal clocks | run 004, `886a28b` |
+| Utilization | 54% | 53.5% as the flow counts, 53.5% placed | run 004, `886a28b` |
+| Hold | no negative slack at SS and FF | +10.6 ps at SS, ideal clocks; FF not run | run 004, `886a28b` |
 | Insertion delay, skew | at most 350 ps, 80 ps | not measured: no clock tree yet | |
-| SLVT share | at most 28% | 0% at placement | run 003, `0b30093` |
+| SLVT share | at most 28% | 0% at placement | run 004, `886a28b` |
 | Static IR drop | at most 3% per rail | not measured: no routed layout yet | |
 | DRC, LVS, antennas | clean | not run: no routed layout yet | |
 
@@ -58,7 +58,7 @@ The test command, which CI runs (`.ci/run`):
 
 It runs the model tests, the unit tests, the sign-off checks that need only the sources
 (`lock,design,bench,coverage,mutants`), the flow through global placement, the floorplan check
-and `signoff run --early` on the placed database. It took 31 minutes on 8 cores in run 003. Other
+and `signoff run --early` on the placed database. It took 37 minutes on 8 cores in run 004. Other
 targets: `make bench` (the testbench alone, about 2 minutes with its build), `make place`,
 `make check-floorplan`, `make picture`, `make vectors` (regenerates `tests/cases/` from the model).
 
