@@ -64,6 +64,31 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Scan chains
+export PRE_RESIZE_TCL   = $(QRD_FLOW_DIR)/scan_stitch.tcl
+
+# Corners after global placement
+# Resizing, the tree and routing repair setup at SS and hold at SS and FF.
+# flow.mk sets QRD_LATE_STAGES for those stages alone, so that global placement
+# keeps the single SS corner.
+ifeq ($(QRD_LATE_STAGES),1)
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+endif
+
+# Repair margins
+# 15 ps of hold margin covers the gap between the flow's estimated parasitics
+# and extracted ones at FF (about 6 ps) and the few ps more that flat sign-off
+# timing reads on short scan paths.
+export HOLD_SLACK_MARGIN  = 15
+
 # Clock tree
+# The tree buffers are SLVT, which the SLVT share allows for clock cells.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL      = $(QRD_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL     = $(QRD_FLOW_DIR)/post_cts.tcl
+export CTS_BUF_LIST     = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(QRD_FLOW_DIR)/pre_final.tcl

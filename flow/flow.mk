@@ -19,7 +19,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
+# Stages after global placement run at SS and FF
+ORFS_LATE = $(ORFS) QRD_LATE_STAGES=1
+
 .PHONY: synth floorplan place early check-early check-floorplan timing-place clean-flow
+.PHONY: cts route final signoff
 
 synth:
 	$(ORFS) synth
@@ -42,6 +46,20 @@ check-floorplan: place
 timing-place: place
 	QRD_ODB=$(FLOW_PLACED) QRD_REPORTS=$(FLOW_REPORTS) QRD_SDC_MODE=func FLOW_HOME=$(FLOW_HOME) \
 	openroad -no_init -no_splash -exit -threads $(FLOW_CORES) flow/report_timing.tcl
+
+cts: place
+	$(ORFS_LATE) cts
+
+route: cts
+	$(ORFS_LATE) route
+
+final: route
+	$(ORFS_LATE) finish
+
+# The configuration takes the work folder from its variable flow.
+signoff: final
+	signoff validate $(FLOW_SIGNOFF)
+	signoff run $(FLOW_SIGNOFF) -D flow=$(FLOW_WORK) -j $(FLOW_CORES)
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

@@ -1,10 +1,14 @@
 include = "signoff/orinoco_qrd.limits.toml"
 design = "design.json"
 
+# The flow's work folder; make signoff passes its own
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/orinoco_qrd/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/orinoco_qrd/base/6_final.odb"
-gds = "build/flow/results/asap7/orinoco_qrd/base/6_final.gds"
+synth = "$flow/results/asap7/orinoco_qrd/base/1_2_yosys.v"
+odb = "$flow/results/asap7/orinoco_qrd/base/6_final.odb"
+gds = "$flow/results/asap7/orinoco_qrd/base/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
