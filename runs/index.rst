@@ -53,3 +53,12 @@ unless a record says otherwise. A dash means the stage was not reached.
      - \-
      - \-
      - 81,533 cells placed, 11,221 um2; 53.5% utilization
+   * - 005 first back-end pass
+     - work tree before ``f9610d5``
+     - global route
+     - -60.6 (flow), -10.0 (func)
+     - -9.39
+     - -30.4 (flow), -47.4 at FF
+     - 0 after 10 extra iterations
+     - not reached
+     - 95,602 cells; 56.7% placed
