@@ -51,8 +51,9 @@ First review
      - high
      - 70 ps for a trunk on M6 and M7 and 270 ps for the tree. SLVT only in trunk and tree
        buffers and clock gates, counted in the SLVT share.
-     - planned: own script for insertion delay and skew over every register and SRAM clock
-       pin at SS and FF, and the SLVT share script (clock tree stage)
+     - ``make check-clocks`` (insertion delay and skew over every register and SRAM clock pin
+       at SS and FF) and ``make check-slvt``; both limits missed in run 005 and listed in
+       ``signoff/pending``
    * - R5
      - The 740 ps stage budget ignored clock-to-QN and setup of the scan flip-flop and OCV on
        the unshared clock. About 690 ps remain, and the square sum followed by the saturated
@@ -139,8 +140,8 @@ Second review
      - Port delays count from the mean clock arrival at the block's registers
        (``at_mean_arrival`` in the SDC, re-read after the clock tree). Port registers are held
        within 30 ps of the mean. The integration notes state the reference point.
-     - constraints (``constraints/``), sign-off checks ``sdc`` and ``clocks`` after the clock
-       tree (planned)
+     - constraints (``constraints/``, checked by ``signoff run --early`` in CI); sign-off checks
+       ``sdc`` and ``clocks`` on the routed layout, not reached yet
    * - S2
      - A dropped tone shifts every later R result to the wrong tone, because the detector
        knows tones only by order. A missing TLAST shifts by two.
