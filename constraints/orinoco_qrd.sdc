@@ -127,11 +127,3 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Drop the hold check from ring_clk to core_clk, as above.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-
-# Scan enable into the ring domain, in the flow's mode only
-if {$mode eq "flow"} {
-    # The flow leaves scan_en free and counts it from core_clk, so the crossing bound of
-    # one core period would hold a pin that changes only with the clocks at rest. Bound
-    # it by the ring period, as shift mode times it.
-    set_max_delay $ring_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
-}

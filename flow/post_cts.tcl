@@ -71,6 +71,12 @@ foreach entry $::sram_clock_pins {
 set ::clock_tree_built 1
 read_sdc $::env(QRD_SDC_FILE)
 
+# Bound scan_en into the ring domain by the ring period
+# The flow's mode leaves scan_en free and counts it from core_clk, so the crossing
+# bound of one core period would hold a pin that changes only with the clocks at
+# rest. Shift mode times it against the ring period too.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -22,3 +22,44 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 puts "pre_cts: took [llength $::sram_clock_pins] SRAM clock pins off the clock net"
+
+# Remove clock gates whose enable is tied high
+# Synthesis can fold a gate's enable logic to 1 after the gate was inferred. Such a gate
+# gates nothing, and the timer passes no rising edge through an ICG with ENA held high,
+# so its registers would go untimed and the tree would not balance them. Their clock
+# pins move to the gate's own clock net before the tree is built.
+set block [ord::get_db_block]
+set bypassed 0
+foreach gate [$block getInsts] {
+  if { ![string match ICG* [[$gate getMaster] getName]] } {
+    continue
+  }
+  set enable [[$gate findITerm ENA] getNet]
+  set tied_high 0
+  if { $enable ne "NULL" && [llength [$enable getBTerms]] == 0 } {
+    foreach iterm [$enable getITerms] {
+      if { [$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]] } {
+        set tied_high 1
+      }
+    }
+  }
+  if { !$tied_high } {
+    continue
+  }
+  set clock [[$gate findITerm CLK] getNet]
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if { [[$iterm getInst] getName] ne [$gate getName] } {
+      lappend sinks $iterm
+    }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $clock
+  }
+  odb::dbInst_destroy $gate
+  odb::dbNet_destroy $gated
+  incr bypassed
+}
+puts "pre_cts: removed $bypassed clock gates whose enable is tied high"

@@ -65,54 +65,9 @@ foreach entry [lsort -index 0 $flops] {
 }
 puts "scan_replace: swapped $index flops, [expr { ($index + $group_size - 1) / $group_size }] tie cells on SI"
 
-# Remove clock gates whose enable is tied high
-# Synthesis can fold a gate's enable logic to 1 after the gate was inferred. Such a gate
-# gates nothing, and the timer passes no rising edge through an ICG with ENA held high,
-# so its registers would go untimed and the tree would not balance them. Their clock
-# pins move to the gate's own clock net.
-set old_nets {}
-set kept {}
-set bypassed 0
-foreach gate $gates {
-  set enable [[$gate findITerm ENA] getNet]
-  set tied_high 0
-  if { $enable ne "NULL" && [llength [$enable getBTerms]] == 0 } {
-    foreach iterm [$enable getITerms] {
-      if { [$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]] } {
-        set tied_high 1
-      }
-    }
-  }
-  if { !$tied_high } {
-    lappend kept $gate
-    continue
-  }
-  set clock [[$gate findITerm CLK] getNet]
-  set gated [[$gate findITerm GCLK] getNet]
-  set sinks {}
-  foreach iterm [$gated getITerms] {
-    if { [[$iterm getInst] getName] ne [$gate getName] } {
-      lappend sinks $iterm
-    }
-  }
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $clock
-  }
-  dict set old_nets [$enable getName] $enable
-  set se_net [[$gate findITerm SE] getNet]
-  if { $se_net ne "NULL" && $se_net ne $scan_en } {
-    dict set old_nets [$se_net getName] $se_net
-  }
-  odb::dbInst_destroy $gate
-  odb::dbNet_destroy $gated
-  incr bypassed
-}
-set gates $kept
-puts "scan_replace: removed $bypassed clock gates whose enable is tied high"
-
 # Join every clock gate's test enable to scan_en
 set joined 0
+set old_nets {}
 foreach gate $gates {
   set se [$gate findITerm SE]
   set net [$se getNet]
