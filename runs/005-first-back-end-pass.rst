@@ -65,7 +65,8 @@ the gated nets from its end (``-clk_nets``), then repairs hold again.
 
 Three of the inferred clock gates had their enable folded to a constant 1 by synthesis. The timer
 passes no rising edge through such a gate, so their 96 registers were untimed and left out of the
-balancing. ``flow/scan_replace.tcl`` now removes them (commit ``9d96daf``).
+balancing. ``flow/pre_cts.tcl`` now removes them before the tree (commit ``f8d7014``; run 006
+says why not earlier).
 
 Sign-off on the global-route database
 -------------------------------------

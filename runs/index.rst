@@ -62,3 +62,21 @@ unless a record says otherwise. A dash means the stage was not reached.
      - 0 after 10 extra iterations
      - not reached
      - 95,602 cells; 56.7% placed
+   * - 006 gate removal at the floorplan
+     - ``9d96daf``
+     - global placement
+     - -757.0
+     - -375.5
+     - +12.3
+     - \-
+     - \-
+     - 81,391 cells placed; 53.5% utilization
+   * - 006, gate removal before the tree
+     - ``f8d7014``
+     - global placement
+     - +52.7
+     - 0.0
+     - +10.6
+     - \-
+     - \-
+     - 81,533 cells placed; 53.5% utilization (as run 004)

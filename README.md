@@ -22,7 +22,7 @@ cell density in green, north up. Gram buffer in the northwest, R buffer in the n
 | Mutants | 26 of 30 and 14 of 20 caught | pass, 2 survivors (explained in `runs/002-synthesized-form.rst`) | `signoff --only mutants`, `f9610d5` |
 | Line and branch coverage | 90% | pass | `signoff --only coverage`, `f9610d5` |
 | Planned size | about 50,000 cells | 79,558 cells after synthesis (planned size corrected) | run 004, `886a28b` |
-| core_clk at SS with OCV | 941 ps, no negative slack | +52.7 ps WNS at global placement, ideal clocks | run 004, `886a28b` |
+| core_clk at SS with OCV | 941 ps, no negative slack | +52.7 ps WNS at global placement, ideal clocks | run 004, `886a28b`; again run 006, `f8d7014` |
 | Utilization | 54% | 53.5% as the flow counts, 53.5% placed | run 004, `886a28b` |
 | Hold | no negative slack at SS and FF | +10.6 ps at SS, ideal clocks; FF not run | run 004, `886a28b` |
 | Insertion delay, skew | at most 350 ps, 80 ps | 453 ps and 129 ps at SS, 293 ps and 83 ps at FF (missed) | run 005, earlier netlist |
@@ -46,6 +46,9 @@ Open, in the order they will be worked (`signoff/pending` lists each with its fi
   and hold repair after it.
 - Detailed routing, fill and GDS. Run 005 stopped in the first pass of detailed routing, so every
   layout, timing, power and deck check of the sign-off command is still open.
+- The worst slack at global placement moves by hundreds of picoseconds with small netlist
+  changes (run 006), because select copies and the register file's write selection have long
+  unbuffered fan-outs there. Those paths are the next to restructure.
 - The register file's write ports had only 1.6 ps of setup slack at SS on the clock-tree database
   of the earlier RTL (`make check-rf-slack`, estimated parasitics).
 - The M8/M9 mesh is sized from stock settings, not yet from a power figure.
