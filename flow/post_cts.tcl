@@ -78,5 +78,113 @@ read_sdc $::env(QRD_SDC_FILE)
 set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 
 estimate_parasitics -placement
+
+# Collect the clock pins below a tree net
+# The walk follows buffers and inverters and stops at clock gates, which start
+# groups of their own.
+proc tree_sinks { net } {
+  set sinks {}
+  set pending [list $net]
+  while { [llength $pending] } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(BUF|INV|HB)} $master] } {
+        set output [[$inst findITerm Y] getNet]
+        if { $output ne "NULL" } {
+          lappend pending $output
+        }
+      } elseif { ![string match ICG* $master] } {
+        lappend sinks [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_latency { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $sum / [llength $pins] }]
+}
+
+# Delay a group's clock by a chain of buffers at its root pin
+# The buffers go beside the pin, ahead of it.
+set ::delay_count 0
+proc delay_group { block pin_iterm count } {
+  set dbu [expr { double([$block getDbUnitsPerMicron]) }]
+  set inst [$pin_iterm getInst]
+  set pin [sta::find_pin "[$inst getName]/[[$pin_iterm getMTerm] getName]"]
+  lassign [$pin_iterm getAvgXY] found x y
+  for { set index 0 } { $index < $count } { incr index } {
+    insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_SL \
+      -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] \
+      -buffer_name clock_delay_$::delay_count -net_name clock_delay_net_$::delay_count
+    incr ::delay_count
+  }
+}
+
+# Balance the gated registers against the rest
+# The tree builder balances each net's tree alone, so the registers behind a clock
+# gate arrive later than the ungated ones by the gate and its own tree. The latest
+# group sets the target, and every other group is delayed at its root to meet it:
+# the ungated registers and SRAMs at the trunk's register branch, and each gated
+# group at its clock gate's clock pin.
+set groups {}
+set registers_buffer [$block findInst core_clk_registers]
+dict set groups [$registers_buffer findITerm A] [tree_sinks [$block findNet core_clk_registers]]
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] &&
+       [string match core_clk_gated_* [[[$inst findITerm GCLK] getNet] getName]] } {
+    dict set groups [$inst findITerm CLK] [tree_sinks [[$inst findITerm GCLK] getNet]]
+  }
+}
+set means {}
+set target 0.0
+dict for {pin_iterm sinks} $groups {
+  dict set means $pin_iterm [mean_latency $sinks]
+  set target [expr { max($target, [dict get $means $pin_iterm]) }]
+}
+set low [tcl::mathfunc::min {*}[dict values $means]]
+puts [format "post_cts: %d core_clk groups, mean latency %.1f to %.1f ps" [dict size $groups] $low $target]
+
+# Add buffers in three rounds
+# Each round adds a buffer where the group is short of the target by more than
+# 0.6 of a step, and then measures the step that the group's buffers gave. Until
+# then a step counts as 25 ps, more than one buffer gives, to avoid overshooting.
+set steps {}
+set buffers 0
+for { set round 1 } { $round <= 3 } { incr round } {
+  set added {}
+  dict for {pin_iterm sinks} $groups {
+    set step [expr { [dict exists $steps $pin_iterm] ? [dict get $steps $pin_iterm] : 25.0 }]
+    set count [expr { int(floor(($target - [dict get $means $pin_iterm]) / $step + 0.4)) }]
+    if { $count > 0 } {
+      delay_group $block $pin_iterm $count
+      dict set added $pin_iterm $count
+      incr buffers $count
+    }
+  }
+  estimate_parasitics -placement
+  dict for {pin_iterm sinks} $groups {
+    set mean [mean_latency $sinks]
+    if { [dict exists $added $pin_iterm] } {
+      set step [expr { ($mean - [dict get $means $pin_iterm]) / [dict get $added $pin_iterm] }]
+      dict set steps $pin_iterm [expr { max($step, 5.0) }]
+    }
+    dict set means $pin_iterm $mean
+  }
+  puts [format "post_cts: round %d delayed %d groups, group means now %.1f to %.1f ps" $round \
+    [dict size $added] [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+}
+puts "post_cts: $buffers delay buffers in all"
+
 repair_timing_helper
 detailed_placement
