@@ -138,7 +138,7 @@ proc delay_group { block pin_iterm count } {
 # the ungated registers and SRAMs at the trunk's register branch, and each gated
 # group at its clock gate's clock pin.
 set groups {}
-set registers_buffer [$block findInst core_clk_registers]
+set registers_buffer [$block findInst core_clk_registers_buffer]
 dict set groups [$registers_buffer findITerm A] [tree_sinks [$block findNet core_clk_registers]]
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] &&

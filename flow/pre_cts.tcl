@@ -145,8 +145,10 @@ proc clear_of_macros { block x y } {
   return [list $x $y]
 }
 
+# Netlists keep instance and net names in one scope, so each buffer is named after
+# the net that it drives, with a suffix.
 proc add_buffer { block name master x y input output } {
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master ${name}_buffer]
   lassign [clear_of_macros $block $x $y] x y
   $inst setLocation [expr { int($x) }] [expr { int($y) }]
   $inst setPlacementStatus PLACED
