@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ORFS_LATE = $(ORFS) QRD_LATE_STAGES=1
 
 .PHONY: synth floorplan place early check-early check-floorplan timing-place clean-flow
-.PHONY: cts route final signoff
+.PHONY: cts route final signoff views
 
 synth:
 	$(ORFS) synth
@@ -56,12 +56,30 @@ route: cts
 final: route
 	$(ORFS_LATE) finish
 
-# The configuration takes the work folder from its variable flow.
+# The configuration takes the work folder from its variable flow. The project's own
+# checks run after the sign-off command, whatever its verdict, and the target fails
+# if either failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: final
 	signoff validate $(FLOW_SIGNOFF)
-	signoff run $(FLOW_SIGNOFF) -D flow=$(FLOW_WORK) -j $(FLOW_CORES)
+	@status=0; \
+	signoff run $(FLOW_SIGNOFF) -D flow=$(FLOW_WORK) -j $(FLOW_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory check-own || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: the sign-off command or an own check failed"; fi; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
 
 check-early: early
+
+# Hand-off views: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC
+FLOW_VIEWS ?= $(CURDIR)/build/views
+
+views: final
+	mkdir -p $(FLOW_VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/orinoco_qrd.gds
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/orinoco_qrd.v
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/orinoco_qrd.spef
+	QRD_ODB=$(FLOW_RESULTS)/6_final.odb QRD_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	QRD_VIEWS=$(FLOW_VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	openroad -no_init -no_splash -exit -threads 2 flow/write_views.tcl
