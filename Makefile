@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/orinoco_qrd.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci picture model-test vectors vectors-check unit bench check-rtl check-early signoff clean
+.PHONY: all ci picture layout-picture model-test vectors vectors-check unit bench check-rtl check-early signoff clean
 
 all: bench
 
@@ -40,6 +40,11 @@ picture: place
 	QRD_ODB=$(FLOW_PLACED) QRD_BOXES=build/placement_boxes.txt \
 	openroad -no_init -no_splash -exit -threads 1 scripts/placement_picture.tcl
 	$(PYTHON) scripts/placement_picture.py build/placement_boxes.txt runs/placement.png
+
+# routed layout picture for the README, drawn from the final GDS
+layout-picture: final
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=runs/layout.png
 
 # what CI runs on every landing
 ci: model-test unit check-rtl place check-floorplan check-early

@@ -52,7 +52,11 @@ set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# Timing models for the top are written without the driving cell, which would
+# otherwise sit in every input arc and hide part of the top's hold margin.
+if {![info exists ::env(QRD_TIMING_MODEL)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 set_load 10 [get_ports {m_axis_tvalid m_axis_tlast m_axis_tdata[*] m_axis_tuser[*]}]
 

@@ -41,10 +41,26 @@ Clock
 ~~~~~
 
 ``core_clk`` enters at the southwest corner, about 340 um of wire from the farthest SRAM clock
-pin. The plan is a buffered trunk on M6 and M7 to the centroid of the sinks, and a tree from there,
-with at most 70 ps for the trunk and 270 ps for the tree, inside the 350 ps insertion limit, and
-at most 80 ps of skew. Trunk and tree buffers and clock gates may be SLVT and count in the SLVT
-share, while flip-flops, hold buffers and taps stay LVT. The SRAM clock pins are taken off the
-tree builder's macro tree and hung on the register tree afterwards. The project's own script
-measures insertion delay and skew over every register and SRAM clock pin at SS and FF. The clock
-tree is not built yet.
+pin. Its insertion delay must stay within 350 ps and its skew within 80 ps, over every register
+and SRAM clock pin at SS and FF. The tree is built in three parts by ``flow/pre_cts.tcl`` and
+``flow/post_cts.tcl``:
+
+* A trunk of two BUFx12f buffers takes the clock from the pin, about 90 um apart, to the centroid
+  of the registers (a clock gate counts with the registers behind it). The router takes the trunk
+  like any other clock net, so the plan's M6 and M7 for it are not enforced.
+* At the centroid, three kinds of root buffers start the branches. One drives the registers and
+  SRAMs that no clock gate drives, and the tree builder builds that branch. BUFx24 roots drive the
+  clock gates: gates with more than 120 registers hang directly on a root of their own, and the
+  others in clusters of at most eight nearby gates, each cluster behind one BUFx12f. Every gate
+  is ICGx4 SLVT, and the tree builder builds the tree behind each gate.
+* After the tree, each group (the ungated branch, and the registers behind each gate) is delayed
+  at its root by a short chain of BUFx4 buffers, so that its mean latency meets that of the latest
+  group. The chains are measured and extended in three rounds.
+
+The tree builder gave the clock gates a tree of four levels and balanced it against the registers
+with delay buffers, which cost 453 ps of insertion and 129 ps of skew at SS (run 005). Trunk and
+tree buffers and clock gates may be SLVT and count in the SLVT share, while flip-flops, hold
+buffers and taps stay LVT. The SRAM clock pins are taken off the clock net before the tree, so
+that the tree builder does not build a macro tree of its own for them, and are hung on the
+nearest leaf of the ungated branch afterwards. ``make check-clocks`` measures insertion delay and
+skew.

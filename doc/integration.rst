@@ -7,11 +7,11 @@ and registers are in ``doc/interface.rst``.
 Views
 -----
 
-The hand-off views are GDS, LEF, the final netlist, SPEF, the SDC of each mode and Liberty timing
-models at SS and FF. Each Liberty view is to be written in an OpenROAD session of its own with one
-corner loaded, from an SDC without driving cells, so that the fast view carries the fast
-clock-to-output delays. The layout has not reached routing yet, so no view is built so far.
-Figures that rest on the SRAMs' typical-only view are estimates.
+``make views`` writes the hand-off views into ``build/views``: the GDS, a LEF abstract, the final
+netlist, its SPEF, the functional SDC and Liberty timing models at SS and FF. Each Liberty view is
+written in an OpenROAD session of its own with one corner loaded, so that the fast view carries
+the fast clock-to-output delays, and without the SDC's driving cells, which would otherwise sit in
+every input arc. Figures that rest on the SRAMs' typical-only view are estimates.
 
 Clock reference point
 ---------------------

@@ -53,6 +53,7 @@ read_liberty $lib_dir/fakeram7_64x256.lib
 
 # Read the functional constraints and the parasitics
 set ::env(QRD_SDC_MODE) func
+set ::env(QRD_TIMING_MODEL) 1
 set ::clock_tree_built 1
 read_sdc [file join [file dirname $script] .. constraints orinoco_qrd.sdc]
 read_spef $::env(QRD_SPEF)
