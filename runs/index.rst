@@ -80,3 +80,12 @@ unless a record says otherwise. A dash means the stage was not reached.
      - \-
      - \-
      - 81,533 cells placed; 53.5% utilization (as run 004)
+   * - 007 first full pass
+     - ``f8d7014`` to ``f944db2``
+     - detailed route, second pass
+     - +40.3 (func, global route, placement parasitics); -84.9 (flow)
+     - -8.29 (flow)
+     - +39.6 (func, SS); -24.6 (flow)
+     - 0 after 9 extra iterations
+     - 25,001 after the first pass
+     - 98,296 instances; 56.9% utilization, 57.3% placed

@@ -172,6 +172,13 @@ if { [info exists ::env(QRD_SPEF)] && $::env(QRD_SPEF) ne "" } {
   puts "  parasitics from $::env(QRD_SPEF)"
   report_parasitic_annotation
 } else {
+  # Estimate clock wires on QRD_CLOCK_LAYER if given
+  # The platform estimates clock wires at 51 ohm/um, while the tree was balanced with
+  # M5 (19 ohm/um), as the router mostly takes M2 to M5 for them.
+  if { [info exists ::env(QRD_CLOCK_LAYER)] } {
+    set_wire_rc -clock -layer $::env(QRD_CLOCK_LAYER)
+    puts "  clock wires estimated on $::env(QRD_CLOCK_LAYER)"
+  }
   estimate_parasitics -placement
   puts "  parasitics estimated from the placement"
 }
