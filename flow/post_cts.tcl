@@ -2,69 +2,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Find the register tree's leaf nets below a clock net
-# Clock gates are not followed, so every leaf lies on the ungated tree.
-proc leaf_nets { root } {
-  set leaves {}
-  set pending [list $root]
-  while { [llength $pending] } {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set flops 0
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if { [string match SDFH* [$master getName]] } {
-        incr flops
-      } elseif { [regexp {^(BUF|INV|CLK)} [$master getName]] } {
-        foreach term [[$iterm getInst] getITerms] {
-          if { [$term isOutputSignal] && [$term getNet] ne "NULL" } {
-            lappend pending [$term getNet]
-          }
-        }
-      }
-    }
-    if { $flops } {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-# Hang each SRAM clock pin on the nearest leaf of its clock's register tree
-foreach entry $::sram_clock_pins {
-  lassign $entry name net_name
-  set inst [$block findInst $name]
-  set pin [$inst findITerm clk]
-  set root [$block findNet $net_name]
-  if { $root eq "NULL" } {
-    error "post_cts: clock net $net_name of $name is gone"
-  }
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 0
-  foreach leaf [leaf_nets $root] {
-    foreach iterm [$leaf getITerms] {
-      if { [$iterm isOutputSignal] } {
-        lassign [$iterm getAvgXY] found x y
-        set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-        if { $best eq "" || $distance < $best_distance } {
-          set best $leaf
-          set best_distance $distance
-        }
-      }
-    }
-  }
-  if { $best eq "" } {
-    error "post_cts: no register tree leaf below $net_name for $name"
-  }
-  $pin connect $best
-  puts [format "post_cts: %s clock on %s, %.1f um from its driver" $name [$best getName] \
-    [expr { $best_distance / double($dbu) }]]
-}
-
 # Read the SDC again
 # With the tree built, the port budgets take their reference register from the
 # SDC again, so the SDC is read anew before timing repair.
@@ -135,11 +72,16 @@ proc delay_group { block pin_iterm count } {
 # The tree builder balances each net's tree alone, so the registers behind a clock
 # gate arrive later than the ungated ones by the gate and its own tree. The latest
 # group sets the target, and every other group is delayed at its root to meet it:
-# the ungated registers and SRAMs at the trunk's register branch, and each gated
-# group at its clock gate's clock pin.
+# the ungated registers at the trunk's register branch, each SRAM at its own buffer
+# and each gated group at its clock gate's clock pin.
 set groups {}
 set registers_buffer [$block findInst core_clk_registers_buffer]
 dict set groups [$registers_buffer findITerm A] [tree_sinks [$block findNet core_clk_registers]]
+foreach inst [$block getInsts] {
+  if { [string match core_clk_sram_*_buffer [$inst getName]] } {
+    dict set groups [$inst findITerm A] [tree_sinks [[$inst findITerm Y] getNet]]
+  }
+}
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] &&
        [string match core_clk_gated_* [[[$inst findITerm GCLK] getNet] getName]] } {

@@ -1,16 +1,16 @@
 # Clock tree preparation
 
 # Estimate clock wires on M5
-# The platform's clock estimate is 51 ohm/um, while the tree is routed on M4 and
-# above, where M5 has 19.
+# The platform's clock estimate is 51 ohm/um, and the tree is balanced as if routed
+# on M5, which has 19.
 set_wire_rc -clock -layer M5
 
 # Take the SRAM clock pins off the tree builder
-# Left on, they get a macro tree of their own that arrives far from the
-# registers' tree. post_cts.tcl hangs them on the register tree.
+# Left on, they get a macro tree of their own that arrives far from the registers'
+# tree. The trunk below gives them a branch of their own.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set ::sram_clock_pins {}
+set sram_pins {}
 set sram_points {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "fakeram7_64x256" } {
@@ -18,15 +18,15 @@ foreach inst [$block getInsts] {
   }
   set pin [$inst findITerm clk]
   set net [$pin getNet]
-  if { $net eq "NULL" } {
-    error "pre_cts: [$inst getName] has no clock net"
+  if { $net eq "NULL" || [$net getName] ne [[[$block findBTerm core_clk] getNet] getName] } {
+    error "pre_cts: [$inst getName] is not clocked by core_clk"
   }
-  lappend ::sram_clock_pins [list [$inst getName] [$net getName]]
+  lappend sram_pins $pin
   lassign [$pin getAvgXY] found x y
   lappend sram_points [list [$net getName] $x $y]
   $pin disconnect
 }
-puts "pre_cts: took [llength $::sram_clock_pins] SRAM clock pins off the clock net"
+puts "pre_cts: took [llength $sram_pins] SRAM clock pins off the clock net"
 
 # Remove clock gates whose enable is tied high
 # Synthesis can fold a gate's enable logic to 1 after the gate was inferred. Such a gate
@@ -304,6 +304,27 @@ foreach members $clusters {
   incr index
 }
 puts "pre_cts: clock gates' tree of [llength $clusters] cluster buffers, $large_count gates on core_clk_large_gates"
+
+# Give each SRAM a branch of its own
+# An SRAM clock pin loads a buffer far more than a register does. Hung on a leaf of
+# the register tree, the SRAMs arrived 30 to 70 ps after the registers, so each gets
+# a BUFx16f beside its pin, all driven from a root buffer at the trunk's end, and
+# post_cts.tcl balances each as a group of its own.
+set srams_net [odb::dbNet_create $block core_clk_srams]
+$srams_net setSigType CLOCK
+add_buffer $block core_clk_srams $root_master [expr { $center_x + $offset }] \
+  [expr { $center_y + $offset }] $input $srams_net
+set sram_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set index 0
+foreach pin $sram_pins {
+  set net [odb::dbNet_create $block core_clk_sram_$index]
+  $net setSigType CLOCK
+  lassign [$pin getAvgXY] found x y
+  add_buffer $block core_clk_sram_$index $sram_master $x $y $srams_net $net
+  $pin connect $net
+  incr index
+}
+puts "pre_cts: $index SRAM clock pins on core_clk_srams"
 
 # Give the tree builder the nets below the trunk
 # With a list of nets the trunk stays as built. Every net behind a clock gate is
