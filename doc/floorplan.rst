@@ -48,19 +48,19 @@ and SRAM clock pin at SS and FF. The tree is built in three parts by ``flow/pre_
 * A trunk of two BUFx12f buffers takes the clock from the pin, about 90 um apart, to the centroid
   of the registers (a clock gate counts with the registers behind it). The router takes the trunk
   like any other clock net, so the plan's M6 and M7 for it are not enforced.
-* At the centroid, three kinds of root buffers start the branches. One drives the registers and
-  SRAMs that no clock gate drives, and the tree builder builds that branch. BUFx24 roots drive the
-  clock gates: gates with more than 120 registers hang directly on a root of their own, and the
-  others in clusters of at most eight nearby gates, each cluster behind one BUFx12f. Every gate
-  is ICGx4 SLVT, and the tree builder builds the tree behind each gate.
-* After the tree, each group (the ungated branch, and the registers behind each gate) is delayed
-  at its root by a short chain of BUFx4 buffers, so that its mean latency meets that of the latest
-  group. The chains are measured and extended in three rounds.
+* At the centroid, root buffers start the branches. One drives the registers that no clock gate
+  drives, and the tree builder builds that branch. BUFx24 roots drive the clock gates: gates with
+  more than 120 registers hang directly on a root of their own, and the others in clusters of at
+  most eight nearby gates, each cluster behind one BUFx12f. Every gate is ICGx4 SLVT, and the tree
+  builder builds the tree behind each gate. One more BUFx24 root drives a BUFx16f beside each
+  SRAM clock pin, because an SRAM clock pin loads a buffer far more than a register does.
+* After the tree, each group (the ungated branch, each SRAM, and the registers behind each gate)
+  is delayed at its root by a short chain of BUFx4 buffers, so that its mean latency meets that of
+  the latest group. The chains are measured and extended in three rounds.
 
 The tree builder gave the clock gates a tree of four levels and balanced it against the registers
 with delay buffers, which cost 453 ps of insertion and 129 ps of skew at SS (run 005). Trunk and
 tree buffers and clock gates may be SLVT and count in the SLVT share, while flip-flops, hold
-buffers and taps stay LVT. The SRAM clock pins are taken off the clock net before the tree, so
-that the tree builder does not build a macro tree of its own for them, and are hung on the
-nearest leaf of the ungated branch afterwards. ``make check-clocks`` measures insertion delay and
-skew.
+buffers and taps stay LVT. The SRAM clock pins are taken off the clock net before the tree builder
+runs, so that it does not build a macro tree of its own for them. ``make check-clocks`` measures
+insertion delay and skew.

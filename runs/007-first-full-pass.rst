@@ -45,9 +45,25 @@ platform's 51 ohm/um, SS    376.7 / 430.8 / 495.4 (tree stage)   118.7 ps  447.7
 Both limits are still missed at SS. The SRAM clock pins are the latest sinks by 30 to 70 ps: each
 hangs on the nearest register leaf, up to 45 um from its driver, and the balancing counts the six
 SRAMs in the mean of the 4,138 ungated sinks, where they do not show. Without them the spread of
-the registers is about 60 ps. The next tree gives each SRAM clock pin a buffer of its own beside
-the pin and balances it as a group of its own. The earliest sinks (``u_r_buf.g_fetch``) are a
-leaf cluster of the ungated branch that the balancing cannot reach either.
+the registers is about 60 ps. The earliest sinks (``u_r_buf.g_fetch``) are a leaf cluster of the
+ungated branch that the balancing cannot reach either.
+
+Two later trees were tried on the detailed placement of this run, without routing. A BUFx4 beside
+each SRAM clock pin, driven from the net above the nearest register leaf, took 52 to 65 ps itself
+(the SRAM clock pin loads it heavily, and its input slew was 91 to 115 ps), so the SRAMs became the
+latest group and the others were delayed to 453 ps. A BUFx16f beside each pin, all six on a BUFx24
+root at the trunk's end and balanced as groups of their own, was kept (commit ``5a69758``). With
+M5 clock wires estimated and before hold repair it reads:
+
+==========  ===================================  ========  ==================
+Corner      Latency min / mean / max (ps)        Skew      SRAM clock pins
+==========  ===================================  ========  ==================
+SS          315.0 / 345.5 / 363.6                48.6 ps   347.3 to 352.9 ps
+FF          220.5 / 245.8 / 274.5                54.0 ps   255.0 to 274.5 ps
+==========  ===================================  ========  ==================
+
+Skew now meets its limit by that estimate, and insertion misses 350 ps at SS by 13.6 ps. The
+routed database of run 007 was built before this change.
 
 Routing
 -------

@@ -28,7 +28,7 @@ edge, were lighter at global placement: the tree and repair filled them.*
 | core_clk at SS with OCV | 941 ps, no negative slack | +40.3 ps WNS in mode func at global route, propagated clocks, placement parasitics; no extracted figure yet | run 007, `f944db2` |
 | Utilization | 54% | 53.5% of the scan netlist and SRAMs (freeze); 56.9% after the tree and repair | run 007 |
 | Hold | no negative slack at SS and FF | +39.6 ps at SS in mode func at global route; the flow's own mode, with `scan_en` free, -24.6 ps | run 007 |
-| Insertion delay, skew | at most 350 ps, 80 ps | 409 ps and 98 ps at SS (missed), 292 ps and 76 ps at FF, estimated with M5 clock wires at global route | run 007 |
+| Insertion delay, skew | at most 350 ps, 80 ps | 409 ps and 98 ps at SS (missed), 292 ps and 76 ps at FF, estimated with M5 clock wires at global route; 363.6 ps (missed) and 48.6 ps at SS with the committed tree, before hold repair | run 007; `5a69758` |
 | SLVT share | at most 28% | 2.7% after the tree and repair | run 007 |
 | Static IR drop | at most 3% per rail | not measured: detailed routing has not finished | run 007 |
 | DRC, LVS, antennas | clean | not run: detailed routing had 25,001 violations after its first pass | run 007 |
@@ -66,11 +66,11 @@ Open, in the order they will be worked (`signoff/pending` lists each with its fi
   and left 25,001 violations, two thirds of them on M2 around cell pins, and the later passes did
   not finish in time. So every layout, timing, power and deck check of the sign-off command is
   still open. M2 is to be relieved first, judged at global route.
-- The clock tree misses both limits at SS by the estimate at global route (409 ps, 98 ps): the
-  SRAM clock pins arrive 30 to 70 ps after the registers, because each hangs on the nearest
-  register leaf and the balancing does not see them. Each is to get a buffer of its own and be
-  balanced as a group of its own. The trunk is routed like any clock net, so the planned M6 and M7
-  for it are not enforced.
+- The clock tree of run 007 misses both limits at SS by the estimate at global route (409 ps,
+  98 ps), because the SRAM clock pins arrived 30 to 70 ps after the registers. The committed tree
+  gives each SRAM a branch of its own and, on the same placement before hold repair, reads 363.6 ps
+  and 48.6 ps at SS (274.5 ps and 54.0 ps at FF), so insertion still misses by 13.6 ps. The trunk
+  is routed like any clock net, so the planned M6 and M7 for it are not enforced.
 - The repair on global-route parasitics is skipped (`SKIP_INCREMENTAL_REPAIR`), because its
   incremental reroute did not end in 30 minutes. The last timing misses are to be fixed on the
   routed database.
