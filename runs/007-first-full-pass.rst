@@ -90,9 +90,10 @@ with 25,001 violations, two thirds of them on M2:
    eolKeepOut           0   7635      0   1003      0    827      0    108
    elapsed time = 00:47:40, memory = 26682.52 (MB)
 
-The second pass was 20% through after 14 minutes when this record was written. At that rate the
-router and the sign-off run do not fit in the time left, so the pass goes on unattended and its
-result is not recorded here. The M2 crowding around pins is the first thing to relieve before the
+The second pass took 62 minutes and left 3,774 violations (M2 1,799, M3 895, M4 601; peak memory
+31.9 GB), and the third was under way when this record was written. At that rate the router and
+the sign-off run do not fit in the time left, so the router goes on unattended and its result is
+not recorded here. The M2 crowding around pins is the first thing to relieve before the
 next attempt (a higher global-route adjustment on M2, or more space between cells), judged at
 global route. The placement picture (``runs/placement.png``, drawn from the global-route
 database) shows where the rows are fullest: in the Gram channel between the two western SRAM

@@ -87,5 +87,5 @@ unless a record says otherwise. A dash means the stage was not reached.
      - -8.29 (flow)
      - +39.6 (func, SS); -24.6 (flow)
      - 0 after 9 extra iterations
-     - 25,001 after the first pass
+     - 25,001 after the first pass, 3,774 after the second
      - 98,296 instances; 56.9% utilization, 57.3% placed
