@@ -88,6 +88,7 @@ export HOLD_SLACK_MARGIN  = 15
 # reroute after it did not end within 30 minutes, so it is skipped. Repair after the
 # tree leaves margin, and the last misses are fixed on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(QRD_FLOW_DIR)/pre_global_route.tcl
 
 # Clock tree
 # The tree buffers are SLVT, which the SLVT share allows for clock cells.

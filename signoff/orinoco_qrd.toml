@@ -1,6 +1,9 @@
 include = "signoff/orinoco_qrd.limits.toml"
 design = "design.json"
 
+# 80,000 cells and six SRAMs flat: every tool gets three times its time-out
+patience = 3
+
 # The flow's work folder; make signoff passes its own
 [vars]
 flow = "build/flow"
