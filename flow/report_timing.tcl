@@ -9,6 +9,14 @@ foreach lib [concat [glob $lib_dir/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*] \
 }
 read_db $::env(QRD_ODB)
 set mode $::env(QRD_SDC_MODE)
+
+# Propagate the clocks once the tree is built
+# The SDC keeps clocks ideal until then, which on a database after the tree hides
+# the tree's skew.
+if { [[ord::get_db_block] findInst core_clk_registers_buffer] ne "NULL" } {
+  set ::clock_tree_built 1
+  puts "report_timing: clock tree found, clocks propagated"
+}
 read_sdc [file join [file dirname [info script]] .. constraints orinoco_qrd.sdc]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
