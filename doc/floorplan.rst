@@ -46,17 +46,23 @@ and SRAM clock pin at SS and FF. The tree is built in three parts by ``flow/pre_
 ``flow/post_cts.tcl``:
 
 * A trunk of two BUFx12f buffers takes the clock from the pin, about 90 um apart, to the centroid
-  of the registers (a clock gate counts with the registers behind it). The router takes the trunk
-  like any other clock net, so the plan's M6 and M7 for it are not enforced.
-* At the centroid, root buffers start the branches. One drives the registers that no clock gate
-  drives, and the tree builder builds that branch. BUFx24 roots drive the clock gates: gates with
-  more than 120 registers hang directly on a root of their own, and the others in clusters of at
-  most eight nearby gates, each cluster behind one BUFx12f. Every gate is ICGx4 SLVT, and the tree
-  builder builds the tree behind each gate. One more BUFx24 root drives a BUFx16f beside each
-  SRAM clock pin, because an SRAM clock pin loads a buffer far more than a register does.
+  of the registers (a clock gate counts with the registers behind it), and ends there in a BUFx24
+  that drives the branch roots. The router takes the trunk like any other clock net, so the plan's
+  M6 and M7 for it are not enforced.
+* One root drives the registers that no clock gate drives, and the tree builder builds that
+  branch. Every clock gate first moves to the centroid of its registers, where the tree builder
+  would move it anyway, and becomes ICGx4 SLVT. Gates with more than 120 registers hang on BUFx24
+  roots, at most four within 100 um on one root. The others form clusters of at most eight gates
+  within 40 um, each behind a BUFx12f placed on the gate nearest the cluster's centroid, and the
+  clusters of one region (at most six within 60 um) share a BUFx24 root. A region nearer a trunk
+  buffer than the trunk's end takes its root beside that buffer. The tree builder builds the tree
+  behind each gate. One more BUFx24 root drives a BUFx16f beside each SRAM clock pin, because an
+  SRAM clock pin loads a buffer far more than a register does.
 * After the tree, each group (the ungated branch, each SRAM, and the registers behind each gate)
   is delayed at its root by a short chain of BUFx4 buffers, so that its mean latency meets that of
-  the latest group. The chains are measured and extended in three rounds.
+  the latest group. Three rounds add only the whole steps that fit below that target, and a fourth
+  adds one smaller buffer (BUFx12f, BUFx4f or BUFx5) where a group is still short by about half a
+  step or more.
 
 The tree builder gave the clock gates a tree of four levels and balanced it against the registers
 with delay buffers, which cost 453 ps of insertion and 129 ps of skew at SS (run 005). Trunk and

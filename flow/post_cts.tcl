@@ -55,13 +55,13 @@ proc mean_latency { pins } {
 # Delay a group's clock by a chain of buffers at its root pin
 # The buffers go beside the pin, ahead of it.
 set ::delay_count 0
-proc delay_group { block pin_iterm count } {
+proc delay_group { block pin_iterm count {cell BUFx4_ASAP7_75t_SL} } {
   set dbu [expr { double([$block getDbUnitsPerMicron]) }]
   set inst [$pin_iterm getInst]
   set pin [sta::find_pin "[$inst getName]/[[$pin_iterm getMTerm] getName]"]
   lassign [$pin_iterm getAvgXY] found x y
   for { set index 0 } { $index < $count } { incr index } {
-    insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_SL \
+    insert_buffer -load_pins $pin -buffer_cell $cell \
       -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] \
       -buffer_name clock_delay_$::delay_count -net_name clock_delay_net_$::delay_count
     incr ::delay_count
@@ -97,19 +97,36 @@ dict for {pin_iterm sinks} $groups {
 set low [tcl::mathfunc::min {*}[dict values $means]]
 puts [format "post_cts: %d core_clk groups, mean latency %.1f to %.1f ps" [dict size $groups] $low $target]
 
-# Add buffers in three rounds
-# Each round adds a buffer where the group is short of the target by more than
-# 0.6 of a step, and then measures the step that the group's buffers gave. Until
-# then a step counts as 25 ps, more than one buffer gives, to avoid overshooting.
+# Add BUFx4 buffers in three rounds, then one shorter buffer
+# A round adds only the whole steps that fit below the target, because a group
+# pushed past the target sets the insertion delay. Rounded to the nearest step,
+# the second round left the latest group 10 ps over the target. The first round
+# counts a step as 25 ps, and later rounds take the step that the group's buffers
+# gave. The last round adds one buffer to a group still short by more than 0.45 of
+# its step, a BUFx12f, BUFx4f or BUFx5 for about one half, two thirds or four
+# fifths of a BUFx4 step.
 set steps {}
 set buffers 0
-for { set round 1 } { $round <= 3 } { incr round } {
+for { set round 1 } { $round <= 4 } { incr round } {
   set added {}
   dict for {pin_iterm sinks} $groups {
     set step [expr { [dict exists $steps $pin_iterm] ? [dict get $steps $pin_iterm] : 25.0 }]
-    set count [expr { int(floor(($target - [dict get $means $pin_iterm]) / $step + 0.4)) }]
+    set share [expr { ($target - [dict get $means $pin_iterm]) / $step }]
+    if { $round < 4 } {
+      set count [expr { int(floor($share + 0.1)) }]
+      set cell BUFx4_ASAP7_75t_SL
+    } else {
+      set count [expr { $share > 0.45 ? 1 : 0 }]
+      set cell BUFx4_ASAP7_75t_SL
+      foreach {limit size} {0.62 BUFx12f 0.78 BUFx4f 0.9 BUFx5} {
+        if { $share < $limit } {
+          set cell ${size}_ASAP7_75t_SL
+          break
+        }
+      }
+    }
     if { $count > 0 } {
-      delay_group $block $pin_iterm $count
+      delay_group $block $pin_iterm $count $cell
       dict set added $pin_iterm $count
       incr buffers $count
     }
@@ -117,7 +134,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
   estimate_parasitics -placement
   dict for {pin_iterm sinks} $groups {
     set mean [mean_latency $sinks]
-    if { [dict exists $added $pin_iterm] } {
+    if { [dict exists $added $pin_iterm] && $round < 4 } {
       set step [expr { ($mean - [dict get $means $pin_iterm]) / [dict get $added $pin_iterm] }]
       dict set steps $pin_iterm [expr { max($step, 5.0) }]
     }

@@ -147,9 +147,11 @@ proc clear_of_macros { block x y } {
 
 # Netlists keep instance and net names in one scope, so each buffer is named after
 # the net that it drives, with a suffix.
-proc add_buffer { block name master x y input output } {
+proc add_buffer { block name master x y input output {clear 1} } {
   set inst [odb::dbInst_create $block $master ${name}_buffer]
-  lassign [clear_of_macros $block $x $y] x y
+  if { $clear } {
+    lassign [clear_of_macros $block $x $y] x y
+  }
   $inst setLocation [expr { int($x) }] [expr { int($y) }]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
@@ -159,9 +161,9 @@ proc add_buffer { block name master x y input output } {
 
 # Build the core_clk trunk
 # Buffers about 90 um apart take the clock from the southwest pin towards the
-# centroid. The last one drives two branch buffers there: one for the clock gates and
-# one for the registers and SRAMs that are not gated, so that post_cts.tcl can delay
-# the second to meet the gated registers.
+# centroid, where a BUFx24 drives the branch roots: the registers that are not gated,
+# the SRAMs and the clock gates. Gates near the trunk take roots beside a trunk
+# buffer instead, so that no root drives a net back along the trunk.
 set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set port_box [[$block findBTerm core_clk] getBBox]
 set start_x [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }]
@@ -186,124 +188,215 @@ foreach iterm [concat $gate_pins $register_pins] {
 }
 
 set input $root_net
+set taps {}
 for { set step 0 } { $step < $segments } { incr step } {
   set x [expr { $start_x + ($center_x - $start_x) * $step / double($segments) }]
   set y [expr { $start_y + ($center_y - $start_y) * $step / double($segments) }]
   set output [odb::dbNet_create $block core_clk_trunk_$step]
   $output setSigType CLOCK
-  add_buffer $block core_clk_trunk_$step $trunk_master $x $y $input $output
+  set inst [add_buffer $block core_clk_trunk_$step $trunk_master $x $y $input $output]
+  if { $step > 0 } {
+    lappend taps [list $step {*}[$inst getLocation] $output]
+  }
   set input $output
 }
-set offset [expr { 2 * $dbu }]
-set gates_net [odb::dbNet_create $block core_clk_gates]
-set registers_net [odb::dbNet_create $block core_clk_registers]
-$gates_net setSigType CLOCK
-$registers_net setSigType CLOCK
+
+# End the trunk with a BUFx24 at the centroid
+# The last trunk buffer drove the roots there over 89 um of wire, which took 35 ps
+# with six roots, and each further root slowed every branch.
 set root_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
-add_buffer $block core_clk_gates $root_master [expr { $center_x - $offset }] $center_y $input $gates_net
+set output [odb::dbNet_create $block core_clk_trunk_$segments]
+$output setSigType CLOCK
+add_buffer $block core_clk_trunk_$segments $root_master $center_x $center_y $input $output
+set input $output
+
+set offset [expr { 2 * $dbu }]
+set registers_net [odb::dbNet_create $block core_clk_registers]
+$registers_net setSigType CLOCK
 add_buffer $block core_clk_registers $trunk_master [expr { $center_x + $offset }] $center_y $input $registers_net
 foreach iterm $register_pins {
   $iterm connect $registers_net
 }
 puts [format "pre_cts: core_clk trunk of %d buffers over %.0f um to (%.1f, %.1f), %d clock gates and %d registers" \
-  $segments $length [expr { $center_x / double($dbu) }] [expr { $center_y / double($dbu) }] \
+  [expr { $segments + 1 }] $length [expr { $center_x / double($dbu) }] [expr { $center_y / double($dbu) }] \
   [llength $gate_pins] [llength $register_pins]]
+
+# Split placed items into regions
+# Each entry is an item with its x and y. A region is halved at the median across
+# its longer side until it has at most size items within extent um (half
+# perimeter).
+proc split_region { entries size extent } {
+  set xs {}
+  set ys {}
+  foreach entry $entries {
+    lappend xs [lindex $entry 1]
+    lappend ys [lindex $entry 2]
+  }
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if { [llength $entries] == 1 ||
+       ([llength $entries] <= $size && $width + $height <= $extent * $dbu) } {
+    set items {}
+    foreach entry $entries {
+      lappend items [lindex $entry 0]
+    }
+    return [list $items]
+  }
+  set sorted [lsort -real -index [expr { $width >= $height ? 1 : 2 }] $entries]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_region [lrange $sorted 0 [expr { $half - 1 }]] $size $extent] \
+            [split_region [lrange $sorted $half end] $size $extent]]
+}
 
 # Build the clock gates' tree
 # The tree builder gave the clock gates a tree of four levels, so they get two
 # levels here: root buffers at the trunk's end and one buffer for each cluster of
 # nearby gates. A gate with more than 120 registers has a deeper tree below it, so
-# it hangs on a root buffer of its own, one level earlier. Every gate becomes
-# ICGx4 SLVT to drive the tree below it.
+# it hangs on a root buffer directly, one level earlier. Every gate becomes ICGx4
+# SLVT to drive the tree below it.
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
-set large_net [odb::dbNet_create $block core_clk_large_gates]
-$large_net setSigType CLOCK
-add_buffer $block core_clk_large_gates $root_master $center_x [expr { $center_y + $offset }] $input $large_net
-set small_pins {}
-set large_count 0
+lappend taps [list end $center_x [expr { $center_y + $offset }] $input]
+set small_entries {}
+set large_entries {}
 foreach iterm $gate_pins {
-  set registers [llength [[[[$iterm getInst] findITerm GCLK] getNet] getITerms]]
-  if { $registers > 120 } {
-    [$iterm getInst] swapMaster $gate_master
-    $iterm connect $large_net
-    incr large_count
-  } else {
-    lappend small_pins $iterm
-  }
-}
-set gate_pins $small_pins
+  set gate [$iterm getInst]
+  $gate swapMaster $gate_master
 
-# Split the gates into clusters of at most eight
-# Each split halves a cluster at the median across its longer side.
-proc split_gates { pins } {
-  if { [llength $pins] <= 8 } {
-    return [list $pins]
-  }
-  set xs {}
-  set ys {}
-  foreach iterm $pins {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
-  set sorted {}
-  foreach iterm $pins {
-    lappend sorted [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
-  }
-  set sorted [lsort -integer -index $axis $sorted]
-  set half [expr { [llength $sorted] / 2 }]
-  set first {}
-  set second {}
-  foreach entry [lrange $sorted 0 [expr { $half - 1 }]] {
-    lappend first [lindex $entry 0]
-  }
-  foreach entry [lrange $sorted $half end] {
-    lappend second [lindex $entry 0]
-  }
-  return [concat [split_gates $first] [split_gates $second]]
-}
-
-# Drive the clusters
-# Each cluster gets a buffer at the centroid of its gates, and every seven
-# cluster buffers get a root buffer at the trunk's end.
-set cluster_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set clusters [split_gates $gate_pins]
-set index 0
-foreach members $clusters {
-  if { $index % 7 == 0 } {
-    set root_index [expr { $index / 7 }]
-    set root_name core_clk_gates_$root_index
-    if { $root_index == 0 } {
-      set root_name core_clk_gates
-      set root_out $gates_net
-    } else {
-      set root_out [odb::dbNet_create $block $root_name]
-      $root_out setSigType CLOCK
-      add_buffer $block $root_name $root_master [expr { $center_x - $offset }] \
-        [expr { $center_y - $root_index * $offset }] $input $root_out
+  # Move the gate to the centroid of its registers
+  # The tree builder moves every gate there anyway, up to 55 um from where the
+  # placer left it, so the gates' tree is planned from there.
+  set sum_x 0.0
+  set sum_y 0.0
+  set registers 0
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { [$load isInputSignal] } {
+      lassign [$load getAvgXY] found x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+      incr registers
     }
   }
+  lassign [clear_of_macros $block [expr { $sum_x / $registers }] [expr { $sum_y / $registers }]] x y
+  $gate setLocation [expr { int($x) }] [expr { int($y) }]
+  lassign [$iterm getAvgXY] found x y
+  if { $registers <= 120 } {
+    lappend small_entries [list $iterm $x $y]
+    continue
+  }
+  set best {}
+  foreach tap $taps {
+    set distance [expr { abs($x - [lindex $tap 1]) + abs($y - [lindex $tap 2]) }]
+    if { $best eq {} || $distance < [lindex $best 0] } {
+      set best [list $distance {*}$tap]
+    }
+  }
+  dict lappend large_entries [lrange $best 1 end] [list $iterm $x $y]
+}
+
+# Hang the large gates on roots by region
+# A single root at the trunk's end drove eleven gates over 311 um of net, and the
+# farthest gate got its clock 63 ps after the root. A gate nearer a trunk buffer
+# than the trunk's end takes a root beside that buffer, early, and post_cts.tcl
+# delays it to the rest. A root drives at most four gates within 100 um.
+set large_roots 0
+dict for {tap entries} $large_entries {
+  lassign $tap step x y net
+  if { $step ne "end" } {
+    set y [expr { $y + 2 * $offset }]
+  }
+  foreach pins [split_region $entries 4 100] {
+    set name [expr { $large_roots == 0 ? "core_clk_large_gates" : "core_clk_large_gates_$large_roots" }]
+    set large_net [odb::dbNet_create $block $name]
+    $large_net setSigType CLOCK
+    add_buffer $block $name $root_master [expr { $x + $large_roots * $offset }] $y $net $large_net
+    foreach iterm $pins {
+      $iterm connect $large_net
+    }
+    incr large_roots
+  }
+}
+
+# Cluster the other gates
+# A cluster has at most eight gates within 40 um, so that no cluster buffer drives
+# gates on both sides of an SRAM. Its buffer goes on the gate nearest the
+# cluster's centroid, because the centroid can fall inside an SRAM, where
+# clear_of_macros moved it below the SRAM, up to 60 um from the gates.
+set clusters [split_region $small_entries 8 40]
+set cluster_entries {}
+foreach members $clusters {
   set sum_x 0.0
   set sum_y 0.0
   foreach iterm $members {
-    [$iterm getInst] swapMaster $gate_master
     lassign [$iterm getAvgXY] found x y
     set sum_x [expr { $sum_x + $x }]
     set sum_y [expr { $sum_y + $y }]
   }
-  set name core_clk_gate_cluster_$index
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  add_buffer $block $name $cluster_master [expr { $sum_x / [llength $members] }] \
-    [expr { $sum_y / [llength $members] }] $root_out $net
+  set sum_x [expr { $sum_x / [llength $members] }]
+  set sum_y [expr { $sum_y / [llength $members] }]
+  set nearest {}
   foreach iterm $members {
-    $iterm connect $net
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr { abs($x - $sum_x) + abs($y - $sum_y) }]
+    if { $nearest eq {} || $distance < [lindex $nearest 0] } {
+      set nearest [list $distance $x $y]
+    }
   }
-  incr index
+  lappend cluster_entries [list [llength $cluster_entries] {*}[lrange $nearest 1 2]]
 }
-puts "pre_cts: clock gates' tree of [llength $clusters] cluster buffers, $large_count gates on core_clk_large_gates"
+
+# Drive the clusters from roots by region
+# A root drives the clusters of one region, at most six within 60 um, so that its
+# net runs out to them on one stem. Like a large gate, a region nearer a trunk
+# buffer than the trunk's end takes its root beside that buffer.
+set cluster_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set root_index 0
+set index 0
+set tap_roots {}
+foreach region [split_region $cluster_entries 6 60] {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach cluster $region {
+    set sum_x [expr { $sum_x + [lindex $cluster_entries $cluster 1] }]
+    set sum_y [expr { $sum_y + [lindex $cluster_entries $cluster 2] }]
+  }
+  set sum_x [expr { $sum_x / [llength $region] }]
+  set sum_y [expr { $sum_y / [llength $region] }]
+  set best {}
+  foreach tap $taps {
+    set distance [expr { abs($sum_x - [lindex $tap 1]) + abs($sum_y - [lindex $tap 2]) }]
+    if { $best eq {} || $distance < [lindex $best 0] } {
+      set best [list $distance {*}$tap]
+    }
+  }
+  lassign $best distance step x y tap_net
+  dict incr tap_roots $step
+  if { $step eq "end" } {
+    set x [expr { $center_x - $offset }]
+    set y [expr { $center_y - [dict get $tap_roots $step] * $offset }]
+  } else {
+    set x [expr { $x - [dict get $tap_roots $step] * $offset }]
+    set y [expr { $y + 4 * $offset }]
+  }
+  set root_name [expr { $root_index == 0 ? "core_clk_gates" : "core_clk_gates_$root_index" }]
+  set root_out [odb::dbNet_create $block $root_name]
+  $root_out setSigType CLOCK
+  add_buffer $block $root_name $root_master $x $y $tap_net $root_out
+  foreach cluster $region {
+    lassign [lindex $cluster_entries $cluster] cluster x y
+    set members [lindex $clusters $cluster]
+    set name core_clk_gate_cluster_$index
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    add_buffer $block $name $cluster_master $x $y $root_out $net 0
+    foreach iterm $members {
+      $iterm connect $net
+    }
+    incr index
+  }
+  incr root_index
+}
+puts "pre_cts: clock gates' tree of $index cluster buffers on $root_index roots ([dict get $tap_roots end] at the trunk's end), large gates on $large_roots roots"
 
 # Give each SRAM a branch of its own
 # An SRAM clock pin loads a buffer far more than a register does. Hung on a leaf of
