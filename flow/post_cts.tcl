@@ -71,9 +71,9 @@ proc delay_group { block pin_iterm count {cell BUFx4_ASAP7_75t_SL} } {
 # Balance the gated registers against the rest
 # The tree builder balances each net's tree alone, so the registers behind a clock
 # gate arrive later than the ungated ones by the gate and its own tree. The latest
-# group sets the target, and every other group is delayed at its root to meet it:
-# the ungated registers at the trunk's register branch, each SRAM at its own buffer
-# and each gated group at its clock gate's clock pin.
+# register group sets the target, and every other group is delayed at its root to
+# meet it: the ungated registers at the trunk's register branch, each SRAM at its
+# own buffer and each gated group at its clock gate's clock pin.
 set groups {}
 set registers_buffer [$block findInst core_clk_registers_buffer]
 dict set groups [$registers_buffer findITerm A] [tree_sinks [$block findNet core_clk_registers]]
@@ -90,12 +90,29 @@ foreach inst [$block getInsts] {
 }
 set means {}
 set target 0.0
+set sram_groups {}
 dict for {pin_iterm sinks} $groups {
   dict set means $pin_iterm [mean_latency $sinks]
-  set target [expr { max($target, [dict get $means $pin_iterm]) }]
+  if { [string match core_clk_sram_*_buffer [[$pin_iterm getInst] getName]] } {
+    lappend sram_groups $pin_iterm
+  } else {
+    set target [expr { max($target, [dict get $means $pin_iterm]) }]
+  }
 }
 set low [tcl::mathfunc::min {*}[dict values $means]]
-puts [format "post_cts: %d core_clk groups, mean latency %.1f to %.1f ps" [dict size $groups] $low $target]
+puts [format "post_cts: %d core_clk groups, mean latency %.1f to %.1f ps" [dict size $groups] $low \
+  [tcl::mathfunc::max {*}[dict values $means]]]
+
+# Aim the SRAM groups ahead of the registers
+# Balanced with the registers, every wd_in pin missed hold at FF and took a chain of
+# hold buffers, because the SRAM's hold check exceeds a flop's clock to output
+# delay. The advance is taken from the setup slack of the SRAM inputs, which is
+# large, and the registers alone set the target.
+set sram_advance $::env(QRD_SRAM_CLOCK_ADVANCE)
+set goals {}
+dict for {pin_iterm sinks} $groups {
+  dict set goals $pin_iterm [expr { $pin_iterm in $sram_groups ? $target - $sram_advance : $target }]
+}
 
 # Add BUFx4 buffers in three rounds, then one shorter buffer
 # A round adds only the whole steps that fit below the target, because a group
@@ -111,7 +128,7 @@ for { set round 1 } { $round <= 4 } { incr round } {
   set added {}
   dict for {pin_iterm sinks} $groups {
     set step [expr { [dict exists $steps $pin_iterm] ? [dict get $steps $pin_iterm] : 25.0 }]
-    set share [expr { ($target - [dict get $means $pin_iterm]) / $step }]
+    set share [expr { ([dict get $goals $pin_iterm] - [dict get $means $pin_iterm]) / $step }]
     if { $round < 4 } {
       set count [expr { int(floor($share + 0.1)) }]
       set cell BUFx4_ASAP7_75t_SL
@@ -144,6 +161,10 @@ for { set round 1 } { $round <= 4 } { incr round } {
     [dict size $added] [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
 }
 puts "post_cts: $buffers delay buffers in all"
+foreach pin_iterm $sram_groups {
+  puts [format "post_cts: SRAM group at %s, mean %.1f ps for a target of %.1f ps" \
+    [[$pin_iterm getInst] getName] [dict get $means $pin_iterm] [dict get $goals $pin_iterm]]
+}
 
 repair_timing_helper
 detailed_placement

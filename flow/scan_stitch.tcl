@@ -35,6 +35,26 @@ proc clock_root { net } {
   return ""
 }
 
+# Find the clock gate in front of a clock pin, if any
+proc clock_gate { net } {
+  for { set depth 0 } { $depth < 8 && $net ne "NULL" } { incr depth } {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+        set master [[$driver getMaster] getName]
+        if { [string match ICG* $master] } {
+          return [$driver getName]
+        } elseif { [string match BUF* $master] } {
+          set next [[$driver findITerm A] getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
 # Sort the scan flops by clock
 set core_flops {}
 set ring_flops {}
@@ -44,7 +64,8 @@ foreach inst [$block getInsts] {
   }
   set root [clock_root [[$inst findITerm CLK] getNet]]
   lassign [$inst getLocation] x y
-  set entry [list [$inst getName] [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+  set entry [list [$inst getName] [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] \
+    [clock_gate [[$inst findITerm CLK] getNet]]]
   switch -- $root {
     core_clk { lappend core_flops $entry }
     ring_clk { lappend ring_flops $entry }
@@ -87,6 +108,34 @@ proc stripe_order { flops } {
     [snake [lrange $flops $half end] 0]]
 }
 
+# Order a set of flops by clock gate
+# A scan path between flops behind different clock gates shares only the trunk of
+# the tree, and the skew and derates on the rest made most such paths miss hold at
+# FF. Each gate's flops are therefore kept together, the gates are visited in
+# stripe order of their centres and the flops of each gate in stripe order. The
+# flops without a gate form one set.
+proc gate_order { flops } {
+  set sets [dict create]
+  foreach entry $flops {
+    dict lappend sets [lindex $entry 3] $entry
+  }
+  set centres {}
+  dict for {gate members} $sets {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $members {
+      set sum_x [expr { $sum_x + [lindex $entry 1] }]
+      set sum_y [expr { $sum_y + [lindex $entry 2] }]
+    }
+    lappend centres [list $gate [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]]
+  }
+  set order {}
+  foreach gate [stripe_order $centres] {
+    lappend order {*}[stripe_order [dict get $sets $gate]]
+  }
+  return $order
+}
+
 # Port x positions, to give each chain the stripe under its own scan_in pin
 proc port_x { block name } {
   set bterm [$block findBTerm $name]
@@ -108,16 +157,30 @@ foreach entry [lsort -integer -index 1 $by_x] {
 }
 
 # Cut the core flops into stripes of equal count, west to east
-set core_flops [lsort -real -index 1 $core_flops]
+# A gated flop is sorted by the centre of its gate's flops, so that a gate is cut
+# only at a stripe boundary.
+set gate_x [dict create]
+foreach entry $core_flops {
+  dict lappend gate_x [lindex $entry 3] [lindex $entry 1]
+}
+dict for {gate xs} $gate_x {
+  dict set gate_x $gate [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
+}
+set keyed {}
+foreach entry $core_flops {
+  set gate [lindex $entry 3]
+  lappend keyed [list {*}$entry [expr { $gate eq "" ? [lindex $entry 1] : [dict get $gate_x $gate] }]]
+}
+set core_flops [lsort -real -index 4 [lsort -real -index 1 $keyed]]
 set total [llength $core_flops]
 set chains [dict create]
 for { set chain 0 } { $chain < $core_chains } { incr chain } {
   set stripe [dict get $stripe_of $chain]
   set first [expr { $stripe * $total / $core_chains }]
   set last [expr { ($stripe + 1) * $total / $core_chains - 1 }]
-  dict set chains $chain [stripe_order [lrange $core_flops $first $last]]
+  dict set chains $chain [gate_order [lrange $core_flops $first $last]]
 }
-dict set chains $ring_chain [snake $ring_flops 1]
+dict set chains $ring_chain [gate_order $ring_flops]
 
 # Put each synchronizer's second stage right behind its first
 # A first stage then feeds only its own second stage, and no chain ends on one.
