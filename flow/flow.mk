@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ORFS_LATE = $(ORFS) QRD_LATE_STAGES=1
 
 .PHONY: synth floorplan place early check-early check-floorplan timing-place clean-flow
-.PHONY: cts route final signoff views
+.PHONY: cts route final eco signoff views
 
 synth:
 	$(ORFS) synth
@@ -55,6 +55,24 @@ route: cts
 
 final: route
 	$(ORFS_LATE) finish
+
+# Timing ECO on the routed database
+# flow/eco.tcl repairs 6_final.odb of the base variant and writes 6_1_fill.odb of the
+# variant eco, whose report and GDS are then ORFS's own. ECO_ROUTE_THREADS sets the
+# detailed router's threads alone. QRD_ECO_SPEF_SLOW and QRD_ECO_SPEF_FAST, set in
+# the environment, give it sign-off's parasitics in place of its own extraction.
+ECO_ROUTE_THREADS ?= 8
+ECO_HOLD_MARGIN   ?= 5
+FLOW_ECO           = $(FLOW_WORK)/results/asap7/orinoco_qrd/eco
+
+eco: final
+	rm -f $(FLOW_ECO)/6_1_fill.odb $(FLOW_ECO)/6_1_fill.sdc
+	QRD_ECO_BASE=$(FLOW_RESULTS) QRD_ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
+	QRD_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	$(ORFS_LATE) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(FLOW_ECO)/6_1_fill.odb
+	$(ORFS_LATE) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(FLOW_ECO)/6_1_fill.sdc $(FLOW_ECO)/6_final.sdc
 
 # The configuration takes the work folder from its variable flow. The project's own
 # checks run after the sign-off command, whatever its verdict, and the target fails
