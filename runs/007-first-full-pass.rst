@@ -113,3 +113,12 @@ a netlist cannot declare twice (fixed in ``631aa37``). ``make ci`` passed on a c
 
 Not run: the detailed-route, fill and final stages, the GDS, ``signoff run`` on the whole
 configuration, ``make check-rf-slack`` (it needs the signed-off parasitics) and ``make views``.
+
+Corrections
+-----------
+
+Run 008 found two figures above to be wrong. The mode ``func`` slack at global route (+40.3 ps
+setup, +39.6 ps hold) was timed with ideal clocks, because ``flow/report_timing.tcl`` did not mark
+the tree as built; with propagated clocks run 008's database of the same placement read -28.4 ps
+and -35.2 ps. The 5,829 hold buffers came from the repair's ``RSZ-0032`` line, which in run 008
+said 5,666 while its database held 13,945, so run 007's count was most likely low as well.

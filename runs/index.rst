@@ -3,7 +3,8 @@ Runs
 
 Each run that decided something has a record beside this file. Slack figures are at SS with 5%
 OCV, 10% on the SRAMs and 28 ps of setup uncertainty, from the flow's own timing in mode ``func``
-unless a record says otherwise. A dash means the stage was not reached.
+unless a record says otherwise. A dash means the stage was not reached. Run 007's figures in mode
+``func`` had ideal clocks (see run 008).
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +90,12 @@ unless a record says otherwise. A dash means the stage was not reached.
      - 0 after 9 extra iterations
      - 25,001 after the first pass, 3,774 after the second
      - 98,296 instances; 56.9% utilization, 57.3% placed
+   * - 008 routed pass
+     - ``390358c``
+     - sign-off run on the routed GDS
+     - -61.2 (func, SS, sign-off)
+     - -1.27
+     - -23.2 (FF), -17.4 (SS)
+     - 0 after 11 extra iterations
+     - 0 router violations; 88 DRC markers (M6.W.2) in 83 of 414 windows
+     - 93,502 cells, 12,514 um2; 56.9% utilization

@@ -13,14 +13,17 @@ view.load_layer_props(lyp)
 view.max_hier()
 
 # Hide the device layers and the pins' text
-shown = ("M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "BOUNDARY")
+# The platform names each layer "NUMBER / DATATYPE NAME PURPOSE".
+shown = ["%s drawing" % name for name in ("M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9")]
 iterator = view.begin_layers()
 while not iterator.at_end():
     node = iterator.current()
-    node.visible = any(node.source_name(True).startswith(name) or node.name.startswith(name) for name in shown)
+    name = " ".join(node.name.split())
+    node.visible = any(name.endswith(" " + layer) for layer in shown) or "oundary" in name
+    view.set_layer_properties(iterator, node)
     iterator.next()
 
-view.set_config("background-color", "#ffffff")
+view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.zoom_fit()
