@@ -139,6 +139,10 @@ while M6 runs east to west and may be at most 640 nm wide across that direction.
 83 of 414 windows, so the die holds several times 88. The grid has to be changed, and the whole
 flow run again.
 
+With ``signoff/pending`` rewritten, a second run of slack, electrical, power, ir and record on the
+same database (``--only``, commit ``aeb5d84``) gave OPEN for slack and electrical and PASS for the
+rest, so the rows now cover what fails. drc was not run again.
+
 The scan ports fail ``port_buffers`` because the chains are stitched after placement, once the
 flow has already buffered the ports.
 
