@@ -36,11 +36,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 export QRD_CLOCKGATE_MIN_FLOPS = 16
 
 # Floorplan
-# Core 1.3:1 at 54% from the trial synthesis: 10,635 um2 of cells, 11,410 with
-# scan flops, ties and floorplan sizing, and 9,337 um2 of SRAM give 38,420 um2,
-# which is 223.45 x 171.99 um on the site grid.
-export DIE_AREA        ?= 0 0 225.612 174.15
-export CORE_AREA       ?= 1.08 1.08 224.532 173.07
+# Core 1.3:1 at 54% from the frozen scan netlist: 11,213 um2 of cells and 9,337
+# um2 of SRAM give 38,056 um2, which is 222.426 x 171.18 um on the site grid.
+export DIE_AREA        ?= 0 0 224.586 173.34
+export CORE_AREA       ?= 1.08 1.08 223.506 172.26
 export PRE_FLOORPLAN_TCL   = $(QRD_FLOW_DIR)/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(QRD_FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(QRD_FLOW_DIR)/macro_place.tcl

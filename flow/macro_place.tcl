@@ -1,6 +1,7 @@
 # SRAM placement
 # The Gram buffer is a 2x2 block in the northwest, the R buffer a stack in the
-# northeast. fakeram7 has every pin on its west edge, so MY faces them east.
+# northeast. fakeram7 has every pin on its west edge, so MY faces them east, and
+# every bank is mirrored so that no two columns face their pins into one channel.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -46,14 +47,14 @@ proc snap_down { value origin step } {
 set upper_y [snap_down [expr { $core_uy - $height }] 0 $macro_y_step]
 set lower_y [snap_down [expr { $upper_y - $height }] 0 $macro_y_step]
 
-# Gram buffer, banks 0 and 1 flush west and banks 2 and 3 across a 20 um channel
+# Gram buffer, banks 0 and 1 flush west and banks 2 and 3 east of their 20 um channel
 set gram_channel 20.0
 set gram_east_x [expr { [snap_down [expr { $core_lx + $width + $gram_channel }] $core_lx $site_x] + $site_x }]
 set places [list \
   [dict get $gram 0] $core_lx $upper_y MY \
   [dict get $gram 1] $core_lx $lower_y MY \
-  [dict get $gram 2] $gram_east_x $upper_y R0 \
-  [dict get $gram 3] $gram_east_x $lower_y R0]
+  [dict get $gram 2] $gram_east_x $upper_y MY \
+  [dict get $gram 3] $gram_east_x $lower_y MY]
 
 # R buffer, 15 um from the east edge for its output registers
 set r_channel 15.0

@@ -212,8 +212,7 @@ foreach inst $macros {
   # Expected bank, place and orientation
   if { [regexp {u_gram_buf\.[^\[\\]*\\?\[(\d+)} $name -> bank] } {
     dict set gram_boxes $bank [list $lx $ly $ux $uy]
-    set want [expr { $bank < 2 ? "MY" : "R0" }]
-    verify {$orient eq $want} "Gram bank $bank is $orient (target $want)"
+    verify {$orient eq "MY"} "Gram bank $bank is $orient (target MY)"
     verify {$ux <= $core_lx + $core_w / 2 && ($ly + $uy) / 2 >= $core_ly + $core_h / 2} "Gram bank $bank in the northwest"
     if { $bank % 2 == 0 } {
       verify {$core_uy - $uy < $flush_gap} "Gram bank $bank flush with the north edge"

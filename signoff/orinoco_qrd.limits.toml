@@ -84,3 +84,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_tone"
 max = 14
+
+# outline fixed at RTL freeze: 54% utilization at 1.3:1 of the frozen scan netlist
+# (11,213 um2) and six SRAMs (9,337 um2), core 222.43 x 171.18 um on the site grid,
+# die with 1.08 um margins
+[[goal]]
+figure = "die_area_um2"
+max = 38950
