@@ -1,19 +1,19 @@
-The outline follows from the trial synthesis (``runs/003-trial-placement.rst``). The scan
-netlist's standard cells take 11,194 um2 and the six SRAMs 9,337 um2 (6 x 33.25 x 46.8 um), so
-54% utilization asks for a core of 38,020 um2. At 1.3:1 on the placement grid that is a core of
-223.45 x 171.99 um (38,432 um2) at an offset of 1.08 um, in a die of 225.61 x 174.15 um. This
-is larger than the plan's 198 x 153 um because the cells came out at about 81,000 instead of
-50,000. Utilization is counted as the flow counts it, the scan netlist's cell area plus the SRAMs
-over the core, and is reported beside the placed figure, which also holds taps, end caps and port
-buffers. The outline is fixed at RTL freeze.
+The outline is fixed at RTL freeze from the frozen scan netlist. Its standard cells take
+11,213 um2 after scan replacement and the six SRAMs 9,337 um2 (6 x 33.25 x 46.8 um), so 54%
+utilization asks for a core of 38,056 um2. At 1.3:1 on the placement grid (0.054 um sites, 0.27
+um rows) that is a core of 222.426 x 171.18 um at an offset of 1.08 um, in a die of 224.586 x
+173.34 um (38,930 um2). This is larger than the plan's 198 x 153 um because the cells came out at
+about 80,000 instead of 50,000. Utilization is counted as the flow counts it, the scan netlist's
+cell area plus the SRAMs over the core, and is reported beside the placed figure, which also holds
+taps, end caps, port buffers, the clock tree and the hold buffers.
 
 ==================  =========================================================================
 Region              Place
 ==================  =========================================================================
 Gram buffer         2x2 block in the northwest: banks 0 and 1 flush with the west core edge,
-                    mirrored (MY) so their pins face east; banks 2 and 3 unmirrored (R0, pins
-                    west) across a 20 um channel, which holds the write fan-out, the read
-                    multiplexer and the hold buffers of the SRAM inputs
+                    banks 2 and 3 east of a 20 um channel, every bank mirrored (MY) so that its
+                    pins face east. The channel serves banks 0 and 1 alone, and banks 2 and 3
+                    face the register file.
 R buffer            banks 0 and 1 stacked in the northeast, mirrored (MY, pins east), 15 um
                     from the east core edge, which leaves a channel for the staging and output
                     registers
@@ -47,8 +47,9 @@ and SRAM clock pin at SS and FF. The tree is built in three parts by ``flow/pre_
 
 * A trunk of two BUFx12f buffers takes the clock from the pin, about 90 um apart, to the centroid
   of the registers (a clock gate counts with the registers behind it), and ends there in a BUFx24
-  that drives the branch roots. The router takes the trunk like any other clock net, so the plan's
-  M6 and M7 for it are not enforced.
+  that drives the branch roots. The trunk nets, the root nets of the clock gates and the SRAM
+  branch are routed on M6 and M7 with twice the width and spacing (``flow/pre_global_route.tcl``),
+  so that routing cannot detour them through the crowded lower layers.
 * One root drives the registers that no clock gate drives, and the tree builder builds that
   branch. Every clock gate first moves to the centroid of its registers, where the tree builder
   would move it anyway, and becomes ICGx4 SLVT. Gates with more than 120 registers hang on BUFx24

@@ -81,16 +81,24 @@ endif
 # and extracted ones at FF (about 6 ps) and the few ps more that flat sign-off
 # timing reads on short scan paths.
 export HOLD_SLACK_MARGIN  = 15
+# Routed slews came out up to 2.5% above the placement estimate (0.328 ns against
+# 0.32 on a BUFx10 net of 92 loads in run 008), so design repair aims 10% lower.
+export SLEW_MARGIN        = 10
+export CAP_MARGIN         = 10
 
 # Global routing
 # The repair on global-route parasitics took 24 minutes here, and the incremental
-# reroute after it did not end within 30 minutes, so it is skipped. Repair after the
-# tree leaves margin, and the last misses are fixed on the routed database.
+# reroute after it did not end within 30 minutes, so it is skipped. The repair after
+# the tree leaves margin, and the ECO stage fixes the last misses on the routed
+# database with extracted parasitics.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(QRD_FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(QRD_FLOW_DIR)/post_global_route.tcl
 
 # Clock tree
-# The tree buffers are SLVT, which the SLVT share allows for clock cells.
+# The tree buffers are SLVT, which the SLVT share allows for clock cells. The
+# flow's own repair would run before post_cts.tcl balances the groups, so it is
+# skipped, and post_cts.tcl repairs setup and hold on the balanced, propagated tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL      = $(QRD_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL     = $(QRD_FLOW_DIR)/post_cts.tcl

@@ -14,3 +14,36 @@ foreach {layer adjust} $qrd_adjust {
   set_global_routing_layer_adjustment $layer $adjust
   puts "qrd: global-route adjustment $layer $adjust"
 }
+
+# Route the clock trunk on M6 and M7 with double width and spacing
+# The global router puts every net of type CLOCK in the clock layer range, leaves
+# included, and the leaves must stay low to reach the flops. The other clock nets
+# are therefore typed as signals for global routing alone, and
+# flow/post_global_route.tcl types them as clocks again.
+set qrd_trunk_patterns {core_clk core_clk_trunk_* core_clk_gates_* core_clk_srams}
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
+set ::qrd_retyped_nets {}
+set trunk_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set trunk 0
+  foreach pattern $qrd_trunk_patterns {
+    if { [string match $pattern [$net getName]] } {
+      set trunk 1
+    }
+  }
+  if { $trunk } {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  } else {
+    $net setSigType SIGNAL
+    lappend ::qrd_retyped_nets [$net getName]
+  }
+}
+if { $trunk_nets == 0 } {
+  error "pre_global_route: no clock trunk net found"
+}
+puts "qrd: $trunk_nets clock trunk nets on M6 and M7, [llength $::qrd_retyped_nets] other clock nets routed as signals"

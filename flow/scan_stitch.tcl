@@ -214,6 +214,27 @@ dict for {chain order} $chains {
 }
 puts "scan_stitch: $moved synchronizer first stages followed by their second stage"
 
+# Put a buffer between a scan port and the chain
+# The flow buffers the ports before the chains exist, so the scan ports would
+# otherwise meet a flop directly. The buffer starts at the port, clamped into the
+# core, and detailed placement legalizes it.
+proc port_buffer { block port in_net name out_name {out_net NULL} } {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set inst [odb::dbInst_create $block $master $name]
+  if { $out_net eq "NULL" } {
+    set out_net [odb::dbNet_create $block $out_name]
+  }
+  [$inst findITerm A] connect $in_net
+  [$inst findITerm Y] connect $out_net
+  set core [$block getCoreArea]
+  set box [$port getBBox]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $out_net
+}
+
 # Connect the chains
 set old_nets [dict create]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
@@ -228,12 +249,13 @@ dict for {chain order} [lsort -stride 2 -integer -index 0 $chains] {
     error "scan_stitch: chain $chain ends on synchronizer first stage [$last_inst getName]"
   }
 
-  # Scan input net
-  set net [$in_port getNet]
-  if { $net eq "NULL" } {
-    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $in_port connect $net
+  # Scan input net, through a buffer at the port
+  set port_net [$in_port getNet]
+  if { $port_net eq "NULL" } {
+    set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $in_port connect $port_net
   }
+  set net [port_buffer $block $in_port $port_net "scan_in_buffer_$chain" "scan_in_${chain}_buffered"]
 
   # Each SI from the previous stage
   foreach name $order {
@@ -253,12 +275,14 @@ dict for {chain order} [lsort -stride 2 -integer -index 0 $chains] {
     }
   }
 
-  # Scan output from the last QN
+  # Scan output from the last QN, through a buffer at the port
   set old [$out_port getNet]
   if { $old ne "NULL" } {
     dict set old_nets [$old getName] $old
   }
-  $out_port connect $net
+  set out_net [odb::dbNet_create $block "scan_out_${chain}_buffered"]
+  $out_port connect $out_net
+  port_buffer $block $out_port $net "scan_out_buffer_$chain" "" $out_net
 
   puts $report "chain $chain $clock scan_in\[$chain\] scan_out\[$chain\] [llength $order]"
   set position 0
