@@ -148,7 +148,9 @@ Contexts and the pivot step
 The register file ``ctx_rf`` holds every tone in flight. Its entry array holds the six complex
 off-diagonal entries of each context as 32-bit words, with four read ports and two write ports.
 A read takes one cycle, from the registered address through the read multiplexer to the operand
-register of the execution unit, with nothing between. The pivot-state array holds each context's
+register of the execution unit, with nothing between. A write is addressed one cycle ahead in the
+same way, and its data passes a single AND-OR level from its source register, under one-hot selects
+registered in the previous cycle. The pivot-state array holds each context's
 four diagonals, permutation, step number and flags, and is read and written whole, one context a
 cycle, through its own port. Pivot selection needs all four diagonals at once, and putting the
 diagonals behind the entry ports would need 26 writes a tone, or 1.95 a cycle of two ports at

@@ -28,7 +28,7 @@ module ctx_rf #(
 
   localparam int SLOTS = 6;
 
-  // Read-mux slices, each with its own copy of the port's selects
+  // Mux slices, each with its own copy of the port's selects
   localparam int GROUP_BITS = 8;
   localparam int GROUPS = 32 / GROUP_BITS;
   localparam int STATE_GROUP_BITS = 19;
@@ -37,32 +37,58 @@ module ctx_rf #(
   logic [31:0] entry [CONTEXTS][SLOTS];
   logic [75:0] state [CONTEXTS];
 
+  // Entry write selects
+  // The write address is given one cycle ahead and registered as one-hot context and slot
+  // selects, copied for every slice of the word, so the word registers see only a short mux
+  // after their selects. The copies carry keep, as on the read side.
+  logic [1:0][GROUPS-1:0][CONTEXTS-1:0] write_context_select;
+  logic [1:0][GROUPS-1:0][SLOTS-1:0]    write_slot_select;
+
+  for (genvar p = 0; p < 2; p++) begin : g_write
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (reset || !write_enable[p]) begin
+          write_context_select[p][g] <= '0;
+          write_slot_select[p][g] <= '0;
+        end else begin
+          write_context_select[p][g] <= CONTEXTS'(1) << write_context[p];
+          write_slot_select[p][g] <= SLOTS'(1) << write_slot[p];
+        end
+      end
+    end
+  end
+
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
 
     // Entry words
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-      logic [1:0]  hit;
-      logic        gated_clk;
-      logic [31:0] word;
+      logic [1:0][GROUPS-1:0] hit;
+      logic                   gated_clk;
+      logic [31:0]            word;
 
-      assign hit[0] = write_enable[0] && write_context[0] == 3'(c) && write_slot[0] == 3'(s);
-      assign hit[1] = write_enable[1] && write_context[1] == 3'(c) && write_slot[1] == 3'(s);
+      for (genvar g = 0; g < GROUPS; g++) begin : g_hit
+        assign hit[0][g] = write_context_select[0][g][c] && write_slot_select[0][g][s];
+        assign hit[1][g] = write_context_select[1][g][c] && write_slot_select[1][g][s];
+      end
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (hit[0] || hit[1] || reset),
+        .enable      (hit[0][0] || hit[1][0] || reset),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
       );
 
       // Port 1 wins a double write, which the checks below rule out
       always_ff @(posedge gated_clk) begin
-        if (reset)
-          word <= '0;
-        else if (hit[1])
-          word <= write_data[1];
-        else if (hit[0])
-          word <= write_data[0];
+        for (int g = 0; g < GROUPS; g++) begin
+          if (reset)
+            word[GROUP_BITS*g +: GROUP_BITS] <= '0;
+          else if (hit[1][g])
+            word[GROUP_BITS*g +: GROUP_BITS] <= write_data[1][GROUP_BITS*g +: GROUP_BITS];
+          else if (hit[0][g])
+            word[GROUP_BITS*g +: GROUP_BITS] <= write_data[0][GROUP_BITS*g +: GROUP_BITS];
+        end
       end
 
       assign entry[c][s] = word;

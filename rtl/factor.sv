@@ -543,73 +543,135 @@ module factor #(
   );
 
   // Entry writes: scaled rows and pair results on port 0, later rows and loads on port 1
+  // The register file holds the write address in its select registers, so the address is given
+  // one cycle ahead, from the stage before each write cycle. The data source is picked by one-hot
+  // selects registered in the same cycle, so the write data passes a single AND-OR level between
+  // its source register and the register file.
+  localparam int WRITE_GROUP_BITS = 8;
+  localparam int WRITE_GROUPS = 32 / WRITE_GROUP_BITS;
+
+  logic [7:0]   next_request;
   logic [7:0]   write_request;
+  logic [3:0]   next_pick_0;
+  logic [7:0]   next_pick_1;
+  logic [31:0]  write_source_0 [4];
+  logic [31:0]  write_source_1 [8];
   logic [255:0] load_hold;
 
   always_comb begin
-    write_request = '0;
+    next_request = '0;
+    next_pick_0 = '0;
+    next_pick_1 = '0;
     write_enable = '0;
     write_context = '0;
     write_slot = '0;
-    write_data = '0;
 
     // Port 0
-    if (stage_busy[row_write_0(0)] && stage_step[row_write_0(0)] <= 2'd1) begin
-      write_request[0] = 1'b1;
+    if (stage_busy[row_write_0(0)-1] && stage_step[row_write_0(0)-1] <= 2'd1) begin
+      next_request[0] = 1'b1;
+      next_pick_0 = 4'b0001;
       write_enable[0] = 1'b1;
-      write_context[0] = stage_context[14];
-      write_slot[0] = row_slot(stage_perm[14], stage_step[14], 0);
-      write_data[0] = scaled[0];
+      write_context[0] = stage_context[row_write_0(0)-1];
+      write_slot[0] = row_slot(stage_perm[row_write_0(0)-1], stage_step[row_write_0(0)-1], 0);
     end
-    if (stage_busy[row_write_0(1)] && stage_step[row_write_0(1)] == 2'd0) begin
-      write_request[1] = 1'b1;
+    if (stage_busy[row_write_0(1)-1] && stage_step[row_write_0(1)-1] == 2'd0) begin
+      next_request[1] = 1'b1;
+      next_pick_0 = 4'b0010;
       write_enable[0] = 1'b1;
-      write_context[0] = stage_context[15];
-      write_slot[0] = row_slot(stage_perm[15], 2'd0, 1);
-      write_data[0] = row_delay[15][1];
+      write_context[0] = stage_context[row_write_0(1)-1];
+      write_slot[0] = row_slot(stage_perm[row_write_0(1)-1], 2'd0, 1);
     end
-    if (stage_busy[row_write_0(2)] && stage_step[row_write_0(2)] == 2'd0) begin
-      write_request[2] = 1'b1;
+    if (stage_busy[row_write_0(2)-1] && stage_step[row_write_0(2)-1] == 2'd0) begin
+      next_request[2] = 1'b1;
+      next_pick_0 = 4'b0100;
       write_enable[0] = 1'b1;
-      write_context[0] = stage_context[16];
-      write_slot[0] = row_slot(stage_perm[16], 2'd0, 2);
-      write_data[0] = row_delay[16][2];
+      write_context[0] = stage_context[row_write_0(2)-1];
+      write_slot[0] = row_slot(stage_perm[row_write_0(2)-1], 2'd0, 2);
     end
     for (int pair = 0; pair < 3; pair++) begin
       int t;
-      t = pair_issue_0(pair) + UPDATE_LATENCY;
+      t = pair_issue_0(pair) + UPDATE_LATENCY - 1;
       if (stage_busy[t] && (stage_step[t] == 2'd0 || (pair == 0 && stage_step[t] == 2'd1))) begin
-        write_request[3+pair] = 1'b1;
+        next_request[3+pair] = 1'b1;
+        next_pick_0 = 4'b1000;
         write_enable[0] = 1'b1;
         write_context[0] = stage_context[t];
         write_slot[0] = pair_slot(stage_perm[t], stage_step[t], pair);
-        write_data[0] = pair_result;
       end
     end
 
     // Port 1
-    if (stage_busy[row_write_1(1)] && stage_step[row_write_1(1)] == 2'd1) begin
-      write_request[6] = 1'b1;
+    if (stage_busy[row_write_1(1)-1] && stage_step[row_write_1(1)-1] == 2'd1) begin
+      next_request[6] = 1'b1;
+      next_pick_1 = 8'b0000_0001;
       write_enable[1] = 1'b1;
-      write_context[1] = stage_context[17];
-      write_slot[1] = row_slot(stage_perm[17], 2'd1, 1);
-      write_data[1] = row_delay[17][1];
+      write_context[1] = stage_context[row_write_1(1)-1];
+      write_slot[1] = row_slot(stage_perm[row_write_1(1)-1], 2'd1, 1);
     end
-    if (stage_busy[ROW_WRITE_2] && stage_step[ROW_WRITE_2] == 2'd2) begin
-      write_request[7] = 1'b1;
+    if (stage_busy[ROW_WRITE_2-1] && stage_step[ROW_WRITE_2-1] == 2'd2) begin
+      next_request[7] = 1'b1;
+      next_pick_1 = 8'b0000_0010;
       write_enable[1] = 1'b1;
-      write_context[1] = stage_context[15];
-      write_slot[1] = row_slot(stage_perm[15], 2'd2, 0);
-      write_data[1] = row_delay[15][0];
+      write_context[1] = stage_context[ROW_WRITE_2-1];
+      write_slot[1] = row_slot(stage_perm[ROW_WRITE_2-1], 2'd2, 0);
     end
     for (int n = 0; n < 6; n++) begin
-      if (stage_start[load_write(n)]) begin
+      if (stage_start[load_write(n)-1]) begin
+        next_pick_1 = 8'b0000_0100 << n;
         write_enable[1] = 1'b1;
-        write_context[1] = stage_context[load_write(n)];
+        write_context[1] = stage_context[load_write(n)-1];
         write_slot[1] = 3'(n);
-        write_data[1] = load_hold[64 + 32*n +: 32];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      write_request <= '0;
+    else
+      write_request <= next_request;
+  end
+
+  // Write sources in pick order
+  assign write_source_0[0] = scaled[0];
+  assign write_source_0[1] = row_delay[15][1];
+  assign write_source_0[2] = row_delay[16][2];
+  assign write_source_0[3] = pair_result;
+  assign write_source_1[0] = row_delay[17][1];
+  assign write_source_1[1] = row_delay[15][0];
+  for (genvar n = 0; n < 6; n++) begin : g_load_source
+    assign write_source_1[2+n] = load_hold[64 + 32*n +: 32];
+  end
+
+  // Pick the write data, one copy of the picks for every slice
+  // The copies carry keep, because synthesis would otherwise merge them into one register with
+  // the full fan-out. They need no reset, because every write is also gated by the register
+  // file's own write selects, which are reset.
+  for (genvar g = 0; g < WRITE_GROUPS; g++) begin : g_write_group
+    logic [3:0]                  pick_0;
+    logic [7:0]                  pick_1;
+    logic [WRITE_GROUP_BITS-1:0] group_data_0;
+    logic [WRITE_GROUP_BITS-1:0] group_data_1;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      pick_0 <= next_pick_0;
+      pick_1 <= next_pick_1;
+    end
+
+    always_comb begin
+      group_data_0 = '0;
+      group_data_1 = '0;
+      for (int k = 0; k < 4; k++) begin
+        group_data_0 |= {WRITE_GROUP_BITS{pick_0[k]}} & write_source_0[k][WRITE_GROUP_BITS*g +: WRITE_GROUP_BITS];
+      end
+      for (int k = 0; k < 8; k++) begin
+        group_data_1 |= {WRITE_GROUP_BITS{pick_1[k]}} & write_source_1[k][WRITE_GROUP_BITS*g +: WRITE_GROUP_BITS];
+      end
+    end
+
+    assign write_data[0][WRITE_GROUP_BITS*g +: WRITE_GROUP_BITS] = group_data_0;
+    assign write_data[1][WRITE_GROUP_BITS*g +: WRITE_GROUP_BITS] = group_data_1;
   end
 
   function automatic logic [2:0] row_slot(logic [7:0] perm, logic [1:0] step, int lane);
@@ -741,6 +803,9 @@ module factor #(
   logic [3:0]               read_was_requested;
   logic [3:0][2:0]          read_was_context;
   logic [3:0][2:0]          read_was_slot;
+  logic [1:0]               write_was_enable;
+  logic [1:0][2:0]          write_was_context;
+  logic [1:0][2:0]          write_was_slot;
   int                       port_reads [4];
   int                       port_writes [2];
 
@@ -806,8 +871,8 @@ module factor #(
           pending[stage_context[pair_issue_0(pair)]][pair_slot(stage_perm[pair_issue_0(pair)], stage_step[pair_issue_0(pair)], pair)] <= 1'b1;
       end
       for (int p = 0; p < 2; p++) begin
-        if (write_enable[p])
-          pending[write_context[p]][write_slot[p]] <= 1'b0;
+        if (write_was_enable[p])
+          pending[write_was_context[p]][write_was_slot[p]] <= 1'b0;
       end
     end
   end
@@ -831,6 +896,16 @@ module factor #(
   always_ff @(posedge clk) begin
     read_was_context <= read_context;
     read_was_slot <= read_slot;
+  end
+
+  // Write addresses arrive a cycle ahead, so delay them to the write
+  always_ff @(posedge clk) begin
+    if (reset)
+      write_was_enable <= '0;
+    else
+      write_was_enable <= write_enable;
+    write_was_context <= write_context;
+    write_was_slot <= write_slot;
   end
 
   // Walk the table once for every context busy, over the four frames of a tone

@@ -170,7 +170,43 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if { [info exists ::env(QRD_SPEF)] && $::env(QRD_SPEF) ne "" } {
   read_spef $::env(QRD_SPEF)
   puts "  parasitics from $::env(QRD_SPEF)"
-  report_parasitic_annotation
+
+  # Fail on a driver with loads that the parasitics leave out
+  # Extraction writes no net for a pin without loads, such as the tree builder's
+  # dummy loads, so only drivers with loads count.
+  set build [expr { [info exists ::env(QRD_BUILD)] ? $::env(QRD_BUILD) : "build/checks/clocks" }]
+  file mkdir $build
+  set report [file join $build unannotated_[string tolower $::env(QRD_CORNER)].rpt]
+  sta::redirect_file_begin $report
+  report_parasitic_annotation -report_unannotated
+  sta::redirect_file_end
+  set stream [open $report]
+  set lines [split [read $stream] \n]
+  close $stream
+  set idle 0
+  set loaded {}
+  foreach line $lines {
+    set name [string trim $line]
+    if { $name eq "" || [string match Found* $name] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      lappend loaded "$name (not found)"
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] \
+        + [llength [get_ports -quiet -of_objects $net]] == 0 } {
+      incr idle
+    } else {
+      lappend loaded $name
+    }
+  }
+  puts "  unannotated drivers: $idle without loads, [llength $loaded] with loads"
+  if { [llength $loaded] } {
+    finish FAIL "drivers with loads but no parasitics: [lrange $loaded 0 9]"
+  }
 } else {
   # Estimate clock wires on QRD_CLOCK_LAYER if given
   # The platform estimates clock wires at 51 ohm/um, while the tree was balanced with

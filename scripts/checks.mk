@@ -32,7 +32,7 @@ check-scan:
 # core_clk insertion and skew at SS and FF, and utilization (QRD_SKEW_PS=0 fails)
 check-clocks:
 	QRD_ODB=$(CHECK_CTS_ODB) QRD_SPEF=$(if $(filter $(CHECK_CTS_ODB),$(CHECK_ODB)),$(wildcard $(CHECK_SPEF))) \
-	QRD_THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	QRD_THREADS=$(CHECK_THREADS) QRD_BUILD=$(CHECK_BUILD)/clocks FLOW_HOME=$(FLOW_HOME) \
 	$(CHECK_OPENROAD) scripts/check_clocks.tcl
 
 # SLVT share of the standard cells (QRD_SLVT_LIMIT_PCT=0 fails on any SLVT cell)
