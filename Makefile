@@ -41,10 +41,13 @@ picture: place
 	openroad -no_init -no_splash -exit -threads 1 scripts/placement_picture.tcl
 	$(PYTHON) scripts/placement_picture.py build/placement_boxes.txt runs/placement.png
 
-# routed layout picture for the README, drawn from the final GDS
-layout-picture: final
-	klayout -zz -r scripts/layout_picture.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
-	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=runs/layout.png
+# routed layout picture for the README, cells coloured by unit
+LAYOUT_PICTURE ?= runs/layout.png
+
+layout-picture: $(if $(filter $(FLOW_RESULTS),$(VIEWS_RESULTS)),final)
+	QRD_ODB=$(VIEWS_RESULTS)/6_final.odb QRD_BOXES=build/layout_boxes.txt \
+	openroad -no_init -no_splash -exit -threads 1 scripts/layout_picture.tcl
+	klayout -zz -r scripts/layout_picture.py -rd boxes=build/layout_boxes.txt -rd out=$(LAYOUT_PICTURE)
 
 # what CI runs on every landing
 ci: model-test unit check-rtl place check-floorplan check-early

@@ -1,65 +1,250 @@
 orinoco-qrd integration notes
 =============================
 
-These notes are for the modem top that places the two instances of ``orinoco_qrd``. The ports
-and registers are in ``doc/interface.rst``.
+The modem top places two identical instances of ``orinoco_qrd``, a flat ASAP7 hard macro. These
+notes tell you how to place, supply and clock them and which views to use. The ports and
+registers are described in the interface document (orinoco-qrd interface, sections Ports and
+Register ring).
+
+.. note::
+
+   Every figure below comes from run 008, the routed pass recorded in the run table, and will be
+   refreshed from the closure run. The closure run has a smaller die (224.586 x 173.34 um) and a
+   timing ECO, so outline, pin positions, strap positions and delays all change. Run 008 is not
+   signed off, because it misses setup by 61.2 ps at SS and hold by 23.2 ps at FF.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views``: the GDS, a LEF abstract, the final
-netlist, its SPEF, the functional SDC and Liberty timing models at SS and FF. Each Liberty view is
-written in an OpenROAD session of its own with one corner loaded, so that the fast view carries
-the fast clock-to-output delays, and without the SDC's driving cells, which would otherwise sit in
-every input arc. Figures that rest on the SRAMs' typical-only view are estimates.
+``make views`` writes the views into ``build/views`` from the flow's final results. To take them
+from another results folder, for example the ECO variant's, give it as ``VIEWS_RESULTS``. The
+target ends with ``make check-views``, which reads every view back.
+
+===================  ==========================  ===============================================
+View                 File                        Content
+===================  ==========================  ===============================================
+GDS                  ``orinoco_qrd.gds``         routed layout, SRAMs as references (below)
+LEF abstract         ``orinoco_qrd.lef``         outline, signal pins, supply pins on M8 and M9,
+                                                 obstruction of M1 to M7 over the whole die
+netlist              ``orinoco_qrd.v``           final netlist without supply pins, physical
+                                                 cells left out
+netlist, supplies    ``orinoco_qrd_pwr.v``       with ``VDD`` and ``VSS`` ports and every cell's
+                                                 supply pins, taps, end caps and fillers included
+parasitics           ``orinoco_qrd.spef``        extracted from the final routing
+constraints          ``orinoco_qrd_func.sdc``,   the sign-off constraints of modes func and
+                     ``orinoco_qrd_shift.sdc``   shift, port budgets tied to a reference register
+timing models        ``orinoco_qrd_SS.lib``,     mode func at SS and FF, clock tree paths
+                     ``orinoco_qrd_FF.lib``      included, area of the die
+===================  ==========================  ===============================================
+
+The GDS keeps the six SRAMs as references to the cell ``fakeram7_64x256``, which is empty because
+the platform has no SRAM layout. Your stream-out must replace that cell with the SRAM's own GDS.
+
+Each timing model is written in an OpenROAD session with only its own corner loaded, so the fast
+model carries fast delays. The models leave out the driving cells of the constraints, which would
+otherwise sit in every input arc. They are written in mode func, with ``scan_en`` held at 0, so
+the shift at 100 MHz is described by the shift SDC alone.
+
+The abstract and both timing models are also kept in the repository under ``views/``. The sign-off
+command's rebuilt check compares them with the ones just built, so after a run that changes the
+layout, run ``make views`` and then ``make views-commit``. ``make rf-report VIEWS_RUN=N`` writes
+the worst slack of every register-file port at SS and FF into ``views/rf_slack.txt``, from the same
+database and parasitics.
+
+``make check-views`` checks the following:
+
+* The abstract is read back by OpenROAD. Its size equals the die, every port has a pin with the
+  database's shapes on its expected edge and layer, the supplies lie on M8 and M9, and M1 to M7
+  are obstructed over the whole die.
+* The netlist with supply pins links, has as many instances as the database, and every supply
+  pin is on ``VDD`` or ``VSS``.
+* Both SDC files are read back against that netlist, with the period of each mode and every
+  reference pin found.
+* The GDS has the single top cell ``orinoco_qrd``, six references to the empty SRAM cell, and no
+  shape outside the abstract's outline.
+* Both timing models are read by OpenSTA with the abstract's pins, the same arcs, the die's area
+  and a smaller clock latency at FF than at SS.
+
+``make check-abstract`` is a routing trial of the abstract, which takes about ten minutes. It
+places two instances in R0 side by side in a small top, joins the R stream of one to the channel
+stream of the other and their rings, and routes the top on M2 to M9 with OpenROAD. In run 008 all
+151 nets were routed with no violation.
+
+Placement
+---------
+
+The block measures 225.612 x 174.15 um in run 008. Its pins lie on three edges.
+
+=====  =====  ======================================================  =========================
+Edge   Layer  Pins                                                    Position in run 008
+=====  =====  ======================================================  =========================
+west   M4     ``s_axis_*``, the channel stream (128 pins)             y = 37.9 to 65.7 um
+east   M4     ``m_axis_*``, the R stream (139 pins)                   y = 64.7 to 135.5 um
+south  M5     ``core_clk``, ``core_rst_n``, ``scan_en``,              x = 5.0 to 14.0 um
+              ``scan_in``
+south  M5     ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,            x = 102.6 to 126.0 um
+              ``ring_out_*``, ``scan_out``
+north  \-     none                                                    \-
+=====  =====  ======================================================  =========================
+
+Place both instances in orientation R0, with the channel estimator to the west and the detector
+to the east. MX is also allowed, and moves the south pins with the clock entry to the north edge.
+Do not use MY or R180, which swap the stream edges. Rotations by 90 degrees would turn the pins
+and straps across their layers' directions.
+
+The pins lie on the platform's M4 and M5 tracks, which repeat every 48 nm from an offset of
+12 nm. In R0, place the origin on a multiple of 0.048 um in x and in y, so that every pin stays on
+a track. In MX the M4 pins are mirrored about the block's height, so y must then also make up for
+the height's remainder on that grid.
+
+Keep your standard cells at least 2 um from the block on every edge, as the block does around its
+own SRAMs. In front of the west and east pins, leave room to fan the streams out on M4 and above.
+Each stream port is a flip-flop inside the block, so put the registers of the estimator and the
+detector close to these edges. When the two instances are stacked, leave a channel below the
+upper one's south edge for its clock, reset, scan and ring wiring. The ring runs from the
+``ring_out`` pins of one node to the ``ring_in`` pins of the next, and the node is addressed by
+its position on the ring, so either instance may come first.
+
+The abstract obstructs M1 to M7 over the whole die, because the block routes its signals on M2 to
+M7. M8 and M9 carry only the block's supply straps. Your signals may cross the block on M8 and M9
+between those straps, with the layers' usual spacing to them. Your own M8 and M9 supply straps
+must not cross the block, except where they lie on the block's straps of the same net.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on the block's M8 and M9 straps, each 1.6 um wide. The straps of one
+net are 20 um apart and those of the other lie halfway between.
+
+=====  ===============  ======  ===============================================
+Net    Layer            Straps  Position from the block's origin, run 008
+=====  ===============  ======  ===============================================
+VDD    M9, vertical     11      x = 15.28 + 20k um, from y = 1.07 to 173.08 um
+VSS    M9, vertical     11      x = 5.28 + 20k um, from y = 1.07 to 173.08 um
+VDD    M8, horizontal   8       y = 15.28 + 20k um, from about x = 2 to 220 um
+VSS    M8, horizontal   9       y = 5.28 + 20k um, from about x = 2 to 220 um
+=====  ===============  ======  ===============================================
+
+Feed the block at its M9 straps. If your M9 mesh has the same 20 um pitch, place each instance
+so that its straps fall on your straps of the same net.
+
+The block's static IR drop is analysed with ideal supplies at the M9 pins. Its budget is 3% of the
+supply on each rail inside the block, with each SRAM assumed to draw 3.5 mW (the SRAM view has no
+power data) and the rest taken from the workload at TT. On that basis run 008 drew 73.1 mW, about
+104 mA at 0.7 V, and dropped 2.0% on VSS and 1.6% on VDD. The two instances together draw about
+146 mW. Your grid's drop up to the M9 pins adds to the block's own, so your grid must keep its
+drop at those pins within the modem's supply budget less the block's 3%.
+
+Clock
+-----
+
+``core_clk`` enters on M5 at the southwest corner (x = 5.0 um), beside the modem's clock
+generator, and ``ring_clk`` in the middle of the south edge (x = 102.6 um). The timing models
+carry each clock's tree as its minimum and maximum clock tree path. The SDC files count the port
+budgets from the mean arrival at the registers.
+
+========  ======  =============================  ===========================
+Clock     Corner  Tree path, with OCV derates    Mean arrival at registers
+========  ======  =============================  ===========================
+core_clk  SS      268.6 to 385.1 ps              305.0 ps
+core_clk  FF      192.7 to 281.9 ps              220.5 ps
+ring_clk  SS      73.5 to 86.8 ps                76.8 ps
+ring_clk  FF      47.3 to 52.7 ps                49.5 ps
+========  ======  =============================  ===========================
+
+Both figures are taken without a driving cell on the clock pin, as in the timing models. The
+sign-off constraints drive every input with a BUFx2, which makes the mean arrival at SS about
+11 ps later (315.8 ps).
+
+The block's own limit on core_clk insertion delay is 350 ps with at most 80 ps of skew, measured
+without derates by ``make check-clocks``. Run 008 misses it at SS with 362.6 ps at an SRAM clock
+pin.
 
 Clock reference point
 ---------------------
 
-The port budgets (425 ps on the channel stream, 470 ps on the R stream, 4 ns on the ring) count
-from the mean arrival of the clock at the block's registers, not from the clock pin. The block's
-insertion delay is at most 350 ps, and the registers at the stream ports lie within 30 ps of the
-mean arrival. The top must therefore balance its clock to the channel estimator and the detector
-against the block's insertion delay, which the Liberty views carry as clock latency. Treating the
-pin as the reference would leave the R outputs about 9 ps and ask for hold delay on every input.
+The port budgets count from the mean arrival of the clock at the block's registers, not from the
+clock pin. In run 008 the clock reaches the registers at the stream ports between 11.9 ps before
+and 3.2 ps after that mean at SS.
+
+===============  ======================================  ==========================  ===========
+Interface        Ports                                   Budget, max                 Budget, min
+===============  ======================================  ==========================  ===========
+channel stream   ``s_axis_*``                            425 ps of core_clk          0
+R stream         ``m_axis_*``                            470 ps of core_clk          0
+register ring    ``ring_in_*``, ``ring_out_*``           4 ns of ring_clk            0
+scan             ``scan_in``, ``scan_out``, ``scan_en``  40% of the period (4 ns in  0
+                                                         shift)
+===============  ======================================  ==========================  ===========
+
+In the SDC files the budgets carry ``-reference_pin`` on the clock pin of the register whose
+arrival lies nearest the mean at SS. In run 008 that is ``u_factor.pivot_root[17][6]`` for
+core_clk in func and ``u_ring_node.ring_out_data[5]`` for ring_clk. The reset pins get a maximum
+delay of one period of their own clock and no hold check.
+
+The timing models instead count from the clock pin and include the tree. At SS they ask the
+``s_axis`` inputs for a setup of -173 to -80 ps and a hold of 114 to 208 ps at the pin. Balance
+your clock at the estimator and the detector against the block's registers, so that it arrives
+about the mean arrival above (305 ps at SS, 220 ps at FF) after the edge at the block's
+``core_clk`` pin. Treating the pin as the reference would leave the R outputs about 9 ps and ask
+for hold delay on every input.
 
 Resets
 ------
 
-``core_rst_n`` is the AXI4-Stream reset of both streams. The channel estimator and the detector
-must be reset with it, as AXI4-Stream requires of both ends of a stream. A reset of the core
-domain alone drops every tone in flight and can cut a tone between its beats at either stream. A
+``core_rst_n`` is the AXI4-Stream reset of both streams. Reset the channel estimator and the
+detector with it, as AXI4-Stream requires of both ends of a stream. A reset of the core domain
+alone drops every tone in flight and can cut a tone between its beats at either stream, and a
 detector that is not reset with the block would then stay a beat off.
 
-Both resets act through the domain's clock, which must run during the reset: hold each reset low
-for at least four cycles of its clock. ``ring_rst_n`` alone stops the block at the next tone
-boundary, because it clears ``CONTROL.enable``. After a scan shift assert both resets.
+Both resets act through their domain's clock, which must run during the reset. Hold each reset
+low for at least four cycles of its clock. ``ring_rst_n`` alone stops the block at the next tone
+boundary, because it clears ``CONTROL.enable``.
 
 Start-up
 --------
 
-1. Release ``core_rst_n`` and ``ring_rst_n`` with both clocks running.
+1. Start both clocks and release ``core_rst_n`` and ``ring_rst_n``.
 2. Read ``ID`` to find the instance (block code 0x4F51) and its context count.
 3. Write ``CONTROL`` = 1 to enable the channel stream.
 
-Register ring
--------------
-
 The node is addressed by its hop count, so both instances are identical. A request with hop count
-*n* is performed by the *n*-th node downstream (0 for the first). The ring has no backpressure
-and every node adds one ``ring_clk`` cycle. Counter values are snapshots at most eight
-``ring_clk`` cycles old.
-
-Floorplan
----------
-
-The channel stream pins lie on the west edge, the R stream pins on the east edge, and the ring,
-scan, reset and clock pins on the south edge, with ``core_clk`` at the southwest corner beside the
-modem's clock generator. Power enters on the M9 straps of the block's mesh. M8 and M9 carry only
-power over the block, and signals may route over it on no layer above M7.
+*n* is performed by the *n*-th node downstream (0 for the first). The ring has no backpressure and
+every node adds one ``ring_clk`` cycle. Counter values are snapshots at most eight ``ring_clk``
+cycles old.
 
 Scan
 ----
 
-Eight chains run on ``core_clk`` and one on ``ring_clk``, shifted at 100 MHz with ``scan_en`` = 1.
-Chain lengths and their order will be in the scan report of the routed layout.
+Scan is full. Eight chains shift on ``core_clk`` and one on ``ring_clk``, both clocks at 100 MHz
+with ``scan_en`` = 1, which is mode shift of the SDC. ``scan_en`` is timed from core_clk alone,
+so change it only while both clocks are stopped. Hold ``scan_en`` at 0 in functional operation,
+and assert both resets after a shift.
+
+=====  ========  ===========  ============  ==========================
+Chain  Clock     Input        Output        Flip-flops in run 008
+=====  ========  ===========  ============  ==========================
+0      core_clk  scan_in[0]   scan_out[0]   1,252
+1      core_clk  scan_in[1]   scan_out[1]   1,253
+2      core_clk  scan_in[2]   scan_out[2]   1,252
+3      core_clk  scan_in[3]   scan_out[3]   1,254
+4      core_clk  scan_in[4]   scan_out[4]   1,252
+5      core_clk  scan_in[5]   scan_out[5]   1,253
+6      core_clk  scan_in[6]   scan_out[6]   1,253
+7      core_clk  scan_in[7]   scan_out[7]   1,253
+8      ring_clk  scan_in[8]   scan_out[8]   269
+=====  ========  ===========  ============  ==========================
+
+Each scan flip-flop passes its inverted output on, so the chains invert at every flip-flop. Take
+each chain's order and length from the scan report of the same run (``scan_chains.rpt`` among the
+flow's reports), because the closure run stitches the chains by clock gate and changes both.
+
+Estimates in the views
+----------------------
+
+The SRAM ``fakeram7_64x256`` has a typical Liberty view only. The block times it at SS and FF with
+its delays and checks derated by 10%, so every figure on a path through an SRAM is an estimate.
+That includes its read data, the setup and hold at its inputs, and the load its clock pin puts on
+the tree. The SRAM's 3.5 mW in the IR-drop analysis is assumed, and its layout is not in the GDS.
+The parasitics are the flow's own extraction, in which 898 drivers were left unannotated in
+run 008 and have not been looked into.

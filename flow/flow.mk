@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ORFS_LATE = $(ORFS) QRD_LATE_STAGES=1
 
 .PHONY: synth floorplan place early check-early check-floorplan timing-place clean-flow
-.PHONY: cts route final eco signoff views
+.PHONY: cts route final eco signoff views check-views check-abstract views-commit
 
 synth:
 	$(ORFS) synth
@@ -77,7 +77,7 @@ eco: final
 # The configuration takes the work folder from its variable flow. The project's own
 # checks run after the sign-off command, whatever its verdict, and the target fails
 # if either failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: final
+signoff: final views
 	signoff validate $(FLOW_SIGNOFF)
 	@status=0; \
 	signoff run $(FLOW_SIGNOFF) -D flow=$(FLOW_WORK) -j $(FLOW_CORES) $(SIGNOFF_ARGS) || status=1; \
@@ -90,14 +90,35 @@ clean-flow:
 
 check-early: early
 
-# Hand-off views: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC
-FLOW_VIEWS ?= $(CURDIR)/build/views
+# Hand-off views
+# VIEWS_RESULTS may name another results folder (the ECO variant, or a copy of a run),
+# and then the flow is not run first. check-views reads every view back.
+VIEWS_RESULTS ?= $(FLOW_RESULTS)
+FLOW_VIEWS    ?= $(CURDIR)/build/views
+VIEWS_THREADS ?= 2
 
-views: final
+views: $(if $(filter $(FLOW_RESULTS),$(VIEWS_RESULTS)),final)
 	mkdir -p $(FLOW_VIEWS)
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/orinoco_qrd.gds
-	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/orinoco_qrd.v
-	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/orinoco_qrd.spef
-	QRD_ODB=$(FLOW_RESULTS)/6_final.odb QRD_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	QRD_VIEWS=$(FLOW_VIEWS) FLOW_HOME=$(FLOW_HOME) \
-	openroad -no_init -no_splash -exit -threads 2 flow/write_views.tcl
+	cp $(VIEWS_RESULTS)/6_final.gds $(FLOW_VIEWS)/orinoco_qrd.gds
+	cp $(VIEWS_RESULTS)/6_final.v $(FLOW_VIEWS)/orinoco_qrd.v
+	cp $(VIEWS_RESULTS)/6_final.spef $(FLOW_VIEWS)/orinoco_qrd.spef
+	QRD_ODB=$(VIEWS_RESULTS)/6_final.odb QRD_SPEF=$(VIEWS_RESULTS)/6_final.spef \
+	QRD_VIEWS=$(FLOW_VIEWS) QRD_THREADS=$(VIEWS_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS) flow/write_views.tcl
+	$(MAKE) --no-print-directory check-views
+
+check-views:
+	QRD_VIEWS=$(FLOW_VIEWS) QRD_ODB=$(VIEWS_RESULTS)/6_final.odb FLOW_HOME=$(FLOW_HOME) \
+	openroad -no_init -no_splash -exit -threads 1 scripts/check_views.tcl
+	klayout -zz -r scripts/check_views_gds.py -rd gds=$(FLOW_VIEWS)/orinoco_qrd.gds -rd lef=$(FLOW_VIEWS)/orinoco_qrd.lef
+	QRD_VIEWS=$(FLOW_VIEWS) sta -no_init -no_splash -exit scripts/check_views_lib.tcl
+
+# Two blocks from the abstract routed in a small top, about ten minutes
+check-abstract:
+	QRD_VIEWS=$(FLOW_VIEWS) QRD_WORK=$(CURDIR)/build/abstract_route FLOW_HOME=$(FLOW_HOME) \
+	openroad -no_init -no_splash -exit -threads 1 scripts/check_abstract.tcl
+
+# Views for the repository, from the last make views
+views-commit:
+	mkdir -p views
+	cp $(FLOW_VIEWS)/orinoco_qrd.lef $(FLOW_VIEWS)/orinoco_qrd_SS.lib $(FLOW_VIEWS)/orinoco_qrd_FF.lib views/

@@ -9,7 +9,7 @@ CHECK_CHAINS  ?= $(FLOW_REPORTS)/scan_chains.rpt
 CHECK_THREADS ?= 2
 CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
-.PHONY: check-own check-4state check-scan check-clocks check-slvt check-rf-slack
+.PHONY: check-own check-4state check-scan check-clocks check-slvt check-rf-slack rf-report
 
 # Run every check, and fail at the end if any failed
 check-own:
@@ -45,3 +45,18 @@ check-rf-slack:
 	QRD_ODB=$(CHECK_ODB) QRD_SPEF=$(CHECK_SPEF) QRD_REPORT=$(CHECK_BUILD)/rf_slack.rpt \
 	QRD_THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) \
 	$(CHECK_OPENROAD) scripts/check_rf_slack.tcl
+
+# Register file table for the hand-off, from the views' run
+# The check's verdict is left to check-rf-slack, so a miss still gives a table. A port
+# without a figure at a corner fails the target.
+RF_REPORT ?= views/rf_slack.txt
+
+rf-report:
+	$(if $(VIEWS_RUN),,$(error set VIEWS_RUN to the number of the run that built $(VIEWS_RESULTS), for example VIEWS_RUN=008))
+	mkdir -p $(CHECK_BUILD)
+	rm -f $(CHECK_BUILD)/rf_slack.rpt
+	QRD_ODB=$(VIEWS_RESULTS)/6_final.odb QRD_SPEF=$(VIEWS_RESULTS)/6_final.spef \
+	QRD_REPORT=$(CHECK_BUILD)/rf_slack.rpt QRD_THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	$(CHECK_OPENROAD) scripts/check_rf_slack.tcl || true
+	$(PYTHON) scripts/rf_table.py $(CHECK_BUILD)/rf_slack.rpt $(RF_REPORT) --run $(VIEWS_RUN) \
+	  --command "make rf-report VIEWS_RUN=$(VIEWS_RUN)"

@@ -57,3 +57,16 @@ reason = "snapshot request toggle (core to ring, u_request_sync) and acknowledge
 scheme = "qualified"
 from = ["u_ring_node.hold_count*", "u_ring_node.hold_last_tone*"]
 reason = "holding register, loaded only when the synchronized acknowledge equals the request, and copied into the shadows when u_request_sync shows a new request"
+
+# Hand-off views, written by make views and copied by make views-commit
+[[rebuilt]]
+committed = "views/orinoco_qrd.lef"
+built = "build/views/orinoco_qrd.lef"
+
+[[rebuilt]]
+committed = "views/orinoco_qrd_SS.lib"
+built = "build/views/orinoco_qrd_SS.lib"
+
+[[rebuilt]]
+committed = "views/orinoco_qrd_FF.lib"
+built = "build/views/orinoco_qrd_FF.lib"
