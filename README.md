@@ -39,8 +39,8 @@ the R buffer in the northeast. The M8 and M9 mesh covers the whole die.*
 
 ## RTL freeze
 
-The RTL is frozen as of commit `886a28b`; nothing under `rtl/` has changed since, and the first
-full pass (run 007) was built from it. A later RTL change needs a reason from a report, a review
+The RTL was frozen at commit `886a28b`, and the first full pass (run 007) was built from it. A
+later RTL change needs a reason from a report, a review
 or a failing test, and is recorded in `runs/`. Coverage of lines and branches (at least 90%) runs
 in CI with the other sign-off checks on the sources.
 
@@ -48,13 +48,18 @@ in CI with the other sign-off checks on the sources.
 |---|---|
 | Scan netlist, standard cells | 79,906 cells, 11,213 um2 (10,291 scan flip-flops), after scan replacement at the floorplan, taps left out |
 | Six SRAMs | 6 x 33.25 x 46.8 um, 9,337 um2 |
-| Core that 54% and 1.3:1 give | 222.4 x 171.1 um (38,056 um2) |
-| Core of the flow | 223.452 x 171.99 um at (1.08, 1.08), 38,431 um2, 53.5% |
-| Die | 225.612 x 174.15 um |
+| Core that 54% and 1.3:1 give | 222.426 x 171.18 um (38,075 um2) on the site grid |
+| Core of the flow | the same, at (1.08, 1.08) |
+| Die | 224.586 x 173.34 um (38,930 um2, within the locked 38,950 um2) |
 
-The flow keeps the core it has used since run 003, which was derived from the trial synthesis and
-lies on the site grid. It is 1% larger than the one the frozen netlist gives, and the difference
-is left as margin for the tree and repair cells.
+The flow used a core 1% larger (223.452 x 171.99 um) up to run 008. From run 009 it uses the
+core that the frozen netlist gives, which the locked limits bound.
+
+The RTL changed once after the freeze, at `8e6bb1f`: run 008's worst setup paths at SS ran about
+15 levels from the pivot step through the register file's write selection, so the write address
+and data source are now registered a cycle ahead as one-hot selects for each slice
+(`runs/009-closure-pass.rst`). The unit tests, the bench, design, coverage and mutants ran again
+on it and pass.
 
 ## What is closed and what is open
 
