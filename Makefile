@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/orinoco_qrd.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci picture layout-picture model-test vectors vectors-check unit bench check-rtl check-early signoff clean
+.PHONY: all ci ci-sources ci-flow picture layout-picture model-test vectors vectors-check unit bench bench-counters check-rtl check-early signoff clean
 
 all: bench
 
@@ -28,6 +28,10 @@ unit:
 bench:
 	bash tb/run_bench.sh
 
+# counter stop at all ones, a run that only tb/run_bench.sh builds
+bench-counters:
+	bash tb/run_bench.sh +test=counter_stop
+
 # sign-off checks that need only the sources
 check-rtl:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/rtl
@@ -47,7 +51,22 @@ layout-picture: final
 	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=runs/layout.png
 
 # what CI runs on every landing
-ci: model-test unit check-rtl place check-floorplan check-early
+# The flow keeps about two of its threads busy, so the checks on the sources run beside it with
+# CI_SOURCE_CORES threads. Output is printed by branch when the branch ends.
+CI_SOURCE_CORES ?= 4
+
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-sources ci-flow
+
+ci-sources:
+	$(MAKE) --no-print-directory model-test
+	$(MAKE) --no-print-directory unit
+	$(MAKE) --no-print-directory bench-counters
+	$(MAKE) --no-print-directory SIGNOFF_CORES=$(CI_SOURCE_CORES) check-rtl
+
+ci-flow:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory -j 2 --output-sync=target check-floorplan check-early
 
 clean:
 	rm -rf build/*

@@ -6,8 +6,8 @@ finding below came with a concrete failing case. The plan was then corrected, an
 records the case, its severity, the fix, and the test or run that covers it. A second reading
 of the corrected plan found the cases S1 to S3 at the end.
 
-The last column names the check as it stands in the repository. Where it says *planned*, the
-check is not built yet, and ``signoff/pending`` or the README lists it as open.
+The last column names the check as it stands in the repository. Where a check still misses its
+limit, the column says so, and ``signoff/pending`` lists the miss with its figure.
 
 First review
 ------------
@@ -52,8 +52,8 @@ First review
      - 70 ps for a trunk on M6 and M7 and 270 ps for the tree. SLVT only in trunk and tree
        buffers and clock gates, counted in the SLVT share.
      - ``make check-clocks`` (insertion delay and skew over every register and SRAM clock pin
-       at SS and FF) and ``make check-slvt``; both limits missed in run 005 and listed in
-       ``signoff/pending``
+       at SS and FF) and ``make check-slvt``. On run 008 the SLVT share (2.8%) and the skew
+       pass. The insertion delay misses (362.6 ps at SS) and is listed in ``signoff/pending``.
    * - R5
      - The 740 ps stage budget ignored clock-to-QN and setup of the scan flip-flop and OCV on
        the unshared clock. About 690 ps remain, and the square sum followed by the saturated
@@ -61,8 +61,9 @@ First review
      - medium
      - The stage table was re-derived at 690 ps. The squares stay in carry-save form and the
        saturated subtract has a stage of its own.
-     - placed timing at SS with scan flip-flops, OCV and uncertainty, within 5% of the period
-       (``runs/``)
+     - sign-off check ``slack`` (setup at SS with scan flip-flops, OCV and uncertainty). It
+       misses by 61.2 ps on run 008, which is listed in ``signoff/pending``. ``make
+       timing-place`` reports it at global placement, with ideal clocks.
    * - R6
      - A core reset in mid-tone misframes the input forever. A single misplaced TLAST does the
        same.
@@ -78,7 +79,7 @@ First review
        require the estimator and the detector to take it. Holding the output through the reset
        was rejected, because a stalled detector would hold off the reset.
      - bench run ``test=core_reset`` (reset while beat 1 waits on ``m_axis_tready`` low);
-       ``doc/integration.rst``
+       the integration notes, section Resets
    * - R8
      - A core reset can clear the snapshot holding register while the ring copies it, and a
        ring read then returns a mixture such as 0x0000F0A5.
@@ -112,9 +113,11 @@ Lesser findings of the first review:
   has an asynchronous reset. A reset therefore needs its clock running.
 - Clock-gate enables include the reset, so a synchronous reset reaches every register-file word.
 - After a scan shift both resets are needed.
-- The pivot-state array has its own whole-context port. The per-port slack report covers it.
+- The pivot-state array has its own whole-context port. The per-port slack report
+  (``make check-rf-slack``) covers it.
 - A counter read shortly after a counter clear or a ring reset returns the value from before
-  it. ``doc/interface.rst`` states the bound.
+  it. The interface document states the bound (section Register ring), and bench run
+  ``test=snapshot`` checks it.
 - The R word is assembled during step 3; the specification sizes the assembly registers.
 - Utilization is held at 54% as the scan netlist's cell area plus the SRAMs over the core. The
   placed figure is reported beside it.
@@ -140,8 +143,9 @@ Second review
      - Port delays count from the mean clock arrival at the block's registers
        (``at_mean_arrival`` in the SDC, re-read after the clock tree). Port registers are held
        within 30 ps of the mean. The integration notes state the reference point.
-     - constraints (``constraints/``, checked by ``signoff run --early`` in CI); sign-off checks
-       ``sdc`` and ``clocks`` on the routed layout, not reached yet
+     - ``signoff run --early`` on the placed database in CI (checks ``sdc``, ``constrained``
+       and ``exceptions``); sign-off checks ``sdc`` and ``clocks`` on the routed layout, which
+       pass on run 008
    * - S2
      - A dropped tone shifts every later R result to the wrong tone, because the detector
        knows tones only by order. A missing TLAST shifts by two.

@@ -45,13 +45,34 @@ After the fixes the mutant run completed (commit ``f9610d5``, run with ``-j 6`` 
 Survivors
 ---------
 
-Survivor 0 inverts bit 0 of the issuing context after the comparisons of contexts 0 to 3, so
-contexts 0 and 1, and 2 and 3, trade their issue slots and step phases. Every use of the context
-number in the step follows ``issue_context``, so the change relabels the contexts and leaves
-every port unchanged. No test at the ports can catch it. The tool's proof of equivalence did not
-finish within its time, so it stays listed as a survivor.
+Survivor 0 is equivalent to the design. It inverts bit 0 of the issuing
+context after the comparisons of contexts 0 to 3, so contexts 0 and 1, and 2 and 3, trade their
+issue slots and step phases, while contexts 4 and 5 keep theirs. The context number is created only
+in ``issue_context``. The register file, the pivot-state array, the saturation flags and the
+pending marks all take it from there through ``stage_context``, so the mutant keeps each tone's
+state under another context number, which is a one-to-one relabeling of identical storage. Tones
+still start, finish and leave in the same cycles with the same words, so no port differs. The
+tool's proof of equivalence did not finish within its time, so the tool still reports it as a
+survivor, and no test can catch it.
 
-Survivor 15 removes the stop at all ones of a 32-bit counter. No run of the top-level testbench
-can count to 2^32 within its time. The unit test ``tb_unit/run_back.sh`` checks the stop on a
-4-bit instance of the same ``event_counter`` module and fails with the mutation, but the sign-off
-tool counts only the benches of the top.
+Survivor 15 removes the stop at all ones of a 32-bit counter (``TONES_OUT``). No port sequence can
+count to 2^32 within a run's time, so the top-level testbench has the run ``test=counter_stop``. It
+deposits 0xFFFFFFFD into every counter register through the hierarchy, checks that each counter
+reads that value over the ring, sends the ``mixed`` case (175 tones in, 200 out, 3 Gram and 3
+factor saturations, 8 clamps, 25 framing errors), and checks that every counter then reads all
+ones. Planted by hand in a copy of the RTL (the stop removed in ``g_counter[1]`` alone), the
+mutant fails that run while ``test=ring`` and ``test=snapshot`` still pass:
+
+.. code-block:: text
+
+   ERROR at 3113.700 ns: counter_stop: TONES_OUT reads 000000c5 after 200 events, expected ffffffff
+   run test=ring                  PASS    0.71 s
+   run test=snapshot              PASS    1.32 s
+   2 passed, 1 failed
+
+The sign-off tool cannot run this test, so it keeps reporting the survivor. Its benches may not
+reach inside the design, and it simulates the design as Yosys writes it out, flattened, where the
+counter registers have lost their names. The run is therefore built only by ``tb/run_bench.sh``
+(``make bench`` and ``make bench-counters``, which CI runs), with ``QRD_COUNTER_DEPOSIT`` defined.
+The unit test ``tb_unit/run_back.sh`` also checks the stop, on a 4-bit instance of the same
+``event_counter`` module.

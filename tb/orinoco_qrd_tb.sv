@@ -1003,6 +1003,9 @@ module orinoco_qrd_tb;
       "enable": run_enable();
       "ring": run_ring();
       "snapshot": run_snapshot();
+`ifdef QRD_COUNTER_DEPOSIT
+      "counter_stop": run_counter_stop();
+`endif
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

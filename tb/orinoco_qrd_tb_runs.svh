@@ -598,3 +598,68 @@
     end
     check_counters("snapshot");
   endtask
+
+`ifdef QRD_COUNTER_DEPOSIT
+  // Counters stop at all ones
+  // Counting to 2^32 through the ports would take hours, so this run deposits a count just below
+  // all ones into every counter register. The sign-off tool does not allow a bench to reach inside
+  // the design, so only tb/run_bench.sh builds this run, with QRD_COUNTER_DEPOSIT defined.
+  localparam logic [31:0] DEPOSIT_COUNT = 32'hFFFF_FFFD;
+
+  task automatic deposit_counts(input logic [31:0] value);
+    dut.u_ring_node.g_counter[0].u_counter.count = value;
+    dut.u_ring_node.g_counter[1].u_counter.count = value;
+    dut.u_ring_node.g_counter[2].u_counter.count = value;
+    dut.u_ring_node.g_counter[3].u_counter.count = value;
+    dut.u_ring_node.g_counter[4].u_counter.count = value;
+    dut.u_ring_node.g_counter[5].u_counter.count = value;
+  endtask
+
+  task automatic run_counter_stop();
+    logic [31:0] value;
+    logic [32:0] sum;
+    logic [31:0] want;
+    watchdog_ns = 20000 * period_ns;
+    start_block();
+
+    // deposit between core_clk edges, with no event in flight
+    @(core_tick);
+    #(core_drive_ns);
+    deposit_counts(DEPOSIT_COUNT);
+    progress($sformatf("counter_stop: every counter loaded with %h", DEPOSIT_COUNT));
+    wait_ring(SNAPSHOT_AGE + 3);
+    for (int k = TONES_IN; k <= FRAMING_ERR; k++) begin
+      read_register(8'(ADDR_TONES_IN + k), value);
+      if (value !== DEPOSIT_COUNT)
+        fail($sformatf("counter_stop: %s reads %h after the deposit, expected %h", COUNTER_NAME[k], value,
+                       DEPOSIT_COUNT));
+    end
+
+    // count past all ones: the case has at least three events of each kind
+    load_case("mixed");
+    queue_case();
+    wait_drained("mixed", 8000);
+    wait_ring(SNAPSHOT_AGE + 3);
+    for (int k = TONES_IN; k <= FRAMING_ERR; k++) begin
+      if (expect_count[k] < 32'(~DEPOSIT_COUNT) + 1)
+        fail($sformatf("bench: %0d %s events do not reach all ones", expect_count[k], COUNTER_NAME[k]));
+      sum = {1'b0, DEPOSIT_COUNT} + {1'b0, expect_count[k]};
+      want = sum[32] ? '1 : sum[31:0];
+      read_register(8'(ADDR_TONES_IN + k), value);
+      if (value !== want)
+        fail($sformatf("counter_stop: %s reads %h after %0d events, expected %h", COUNTER_NAME[k], value,
+                       expect_count[k], want));
+    end
+    progress($sformatf("counter_stop: counters at %h after %0d in, %0d out, %0d Gram saturated, %0d factor saturated, %0d clamps, %0d framing errors",
+                       want, expect_count[0], expect_count[1], expect_count[2], expect_count[3], expect_count[4],
+                       expect_count[5]));
+
+    // CONTROL.clear takes them back to 0
+    write_control(32'h3);
+    clear_expected_counts();
+    last_tone_known = 1'b0;
+    check_counters("counter_stop, clear set");
+    write_control(32'h1);
+    check_status("counter_stop, drained", 2'b01);
+  endtask
+`endif

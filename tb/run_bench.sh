@@ -1,10 +1,12 @@
 #!/bin/sh
 # Build the top-level testbench with Verilator and run every run of it.
 # Usage: tb/run_bench.sh [RUN ...], where RUN is a plusargs entry such as "+test=ring".
+# With no RUN it runs design.json's runs and then +test=counter_stop, which is left out of the
+# time limit. That run deposits into the counter registers, so it is built only on the RTL.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${BENCH_BUILD:-/var/cache/orinoco-qrd/tb/build}
+build=${BENCH_BUILD:-$root/build/tb}
 limit_seconds=40
 
 runs_default='+test=workload
@@ -18,11 +20,15 @@ runs_default='+test=workload
 +test=enable
 +test=ring
 +test=snapshot'
+run_deposit='+test=counter_stop'
 
 # choose the design files: RTL_FILES (a netlist, for example), design.json's list, or every file in rtl/
 cd "$root" || exit 2
+defines=-DQRD_COUNTER_DEPOSIT
 if [ -n "${RTL_FILES:-}" ]; then
   rtl=$RTL_FILES
+  defines=""
+  run_deposit=""
 elif [ -f design.json ]; then
   # macros are simulated with their behavioural models in rtl/
   rtl=$(python3 -c '
@@ -39,7 +45,7 @@ period=0.941
 echo "building the testbench in $build"
 mkdir -p "$build"
 if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
-    --timescale 1ns/1ps -j 2 --top-module orinoco_qrd_tb -Itb \
+    --timescale 1ns/1ps -j 2 --top-module orinoco_qrd_tb -Itb $defines \
     $rtl tb/orinoco_qrd_tb.sv --Mdir "$build" -o orinoco_qrd_tb >"$build/build.log" 2>&1; then
   tail -30 "$build/build.log"
   echo "build failed"
@@ -52,7 +58,8 @@ echo "build done"
 if [ $# -gt 0 ]; then
   runs=$(printf '%s\n' "$@")
 else
-  runs=$runs_default
+  runs="$runs_default
+$run_deposit"
 fi
 passed=0
 failed=0
@@ -66,7 +73,9 @@ while IFS= read -r plusargs; do
   "$build/orinoco_qrd_tb" $plusargs "+period_ns=$period" >"$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  total=$(echo "$total + $seconds" | bc)
+  if [ $# -gt 0 ] || [ "$plusargs" != "$run_deposit" ]; then
+    total=$(echo "$total + $seconds" | bc)
+  fi
 
   # pass only on a clean exit whose last own line is BENCH PASS
   last=$(grep -v '^- ' "$log" | grep -v '^[[:space:]]*$' | tail -1)

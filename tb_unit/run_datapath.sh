@@ -2,12 +2,12 @@
 # Factorization datapath unit tests
 #
 # Usage: tb_unit/run_datapath.sh [--corrupt MODULE]
-# Builds in $DATAPATH_BUILD (default /var/cache/orinoco-qrd/datapath). With --corrupt,
+# Builds in $DATAPATH_BUILD (default build/tb_unit/datapath). With --corrupt,
 # one expected value of MODULE is wrong on purpose and the run must fail.
 set -u
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
-build=${DATAPATH_BUILD:-/var/cache/orinoco-qrd/datapath}
+build=${DATAPATH_BUILD:-$repo/build/tb_unit/datapath}
 corrupt=""
 if [ "${1:-}" = "--corrupt" ]; then
   corrupt=${2:?module name expected after --corrupt}

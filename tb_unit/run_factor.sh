@@ -6,7 +6,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=${FACTOR_WORK:-/var/cache/orinoco-qrd/factor/unit}
+work=${FACTOR_WORK:-$root/build/tb_unit/factor}
 corrupt=0
 if [ "${1:-}" = "--inject" ]; then
   corrupt=1

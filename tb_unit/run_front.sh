@@ -7,7 +7,7 @@
 set -euo pipefail
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
-work=${FRONT_WORK:-/var/cache/orinoco-qrd/front/unit}
+work=${FRONT_WORK:-$repo/build/tb_unit/front}
 seed=1
 corrupt=0
 

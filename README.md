@@ -93,8 +93,10 @@ Open, in the order they will be worked (`signoff/pending` lists each with its fi
 - The M8/M9 mesh is sized from stock settings; IR drop passes at 2.0%, fed at the M9 pins.
 - The cell count is about 80,000, not the planned 50,000, so the outline grew from the plan's
   198 x 153 um to 223 x 172 um (`runs/001-trial-synthesis.rst`).
-- Two mutants survive the top-level bench: a relabeling of contexts that no port can see, and the
-  stop at all ones of a 32-bit counter, which only the unit test reaches.
+- The sign-off tool reports two surviving mutants. One relabels contexts and is equivalent, so no
+  test can catch it. The other removes the stop at all ones of a 32-bit counter. The testbench's
+  run `test=counter_stop` catches it by depositing a count just below all ones, but the tool
+  cannot run that run, because its benches may not reach inside the design.
 - In the four-state simulation (`make check-4state`) the counter snapshot handshake stays unknown,
   because its registers have no reset by design. No control output is unknown, but the counters
   read 0 there.
@@ -114,10 +116,16 @@ The test command, which CI runs (`.ci/run`):
 
     make ci
 
-It runs the model tests, the unit tests, the sign-off checks that need only the sources
-(`lock,design,bench,coverage,mutants`), the flow through global placement, the floorplan check
-and `signoff run --early` on the placed database. It took 34 minutes on 8 cores at its last landing. Other
-targets: `make bench` (the testbench alone, about 2 minutes with its build), `make place`,
+It runs the model tests, the unit tests, the testbench's run `test=counter_stop`, the sign-off
+checks that need only the sources (`lock,design,bench,coverage,mutants`), the flow through global
+placement, the floorplan check and `signoff run --early` on the placed database. The checks on the
+sources run beside the flow, with `CI_SOURCE_CORES` threads (4), and the floorplan check runs beside
+the early sign-off run. The flow to global placement keeps only about two cores busy and sets the
+time: 24.6 minutes, then 1.7 minutes of checks, against 11.3 minutes for the source checks on 3
+threads. CI therefore takes about 27 minutes on 8 cores, where it took 34 with every step in
+turn. The global placement stage alone takes 12 to 14 minutes of it. Other targets: `make bench` (the
+testbench with all its runs and `test=counter_stop`, about 2 minutes with its build),
+`make bench-counters` (that run alone), `make place`,
 `make check-floorplan`, `make picture`, `make vectors` (regenerates `tests/cases/` from the model),
 `make cts`, `make route`, `make final` and `make signoff` (the later stages, the whole sign-off
 run and then the project's own checks: 5 hours on 8 threads in run 008, 3 of them in detailed
