@@ -20,6 +20,11 @@ foreach {layer adjust} $qrd_adjust {
 # included, and the leaves must stay low to reach the flops. The other clock nets
 # are therefore typed as signals for global routing alone, and
 # flow/post_global_route.tcl types them as clocks again.
+# The ECO stage routes only what it changed, which leaves the clock nets alone, so
+# it keeps the types and the rule as the routed database has them.
+if { [info exists ::env(QRD_ECO_BASE)] } {
+  return
+}
 set qrd_trunk_patterns {core_clk core_clk_trunk_* core_clk_gates_* core_clk_srams}
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
