@@ -1,185 +1,43 @@
 # Timing ECO on the routed database
-source $::env(SCRIPTS_DIR)/util.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 # Find the inputs
 set base [file join [file dirname $::env(RESULTS_DIR)] base]
-if { [env_var_exists_and_non_empty QRD_ECO_BASE] } {
+if { [info exists ::env(QRD_ECO_BASE)] && $::env(QRD_ECO_BASE) ne "" } {
   set base $::env(QRD_ECO_BASE)
 }
-set input $base/6_final.odb
-if { [env_var_exists_and_non_empty QRD_ECO_ODB] } {
-  set input $::env(QRD_ECO_ODB)
-}
-set input_sdc [file rootname $input].sdc
-foreach path [list $input $input_sdc] {
+set eco_odb $base/6_final.odb
+set input_sdc $base/6_final.sdc
+foreach path [list $eco_odb $input_sdc] {
   if { ![file isfile $path] } {
     error "eco: no file $path"
   }
 }
-set estimate [env_var_equals QRD_ECO_ESTIMATE 1]
-set route [expr { ![env_var_equals QRD_ECO_ROUTE 0] }]
-set route_threads [expr { [env_var_exists_and_non_empty QRD_ECO_ROUTE_THREADS] ? $::env(QRD_ECO_ROUTE_THREADS) : 8 }]
-set hold_margin [expr { [env_var_exists_and_non_empty QRD_ECO_HOLD_MARGIN] ? $::env(QRD_ECO_HOLD_MARGIN) : 5 }]
-set neighbour_margin [expr { [env_var_exists_and_non_empty QRD_ECO_NEIGHBOUR_UM] ? $::env(QRD_ECO_NEIGHBOUR_UM) : 1.0 }]
-set output $::env(RESULTS_DIR)/6_1_fill.odb
-set summary_file $::env(REPORTS_DIR)/6_eco_timing.rpt
-file delete -force $output $::env(RESULTS_DIR)/6_1_fill.sdc
+set output $::env(RESULTS_DIR)/6_0_eco.odb
+file delete -force $output $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill.sdc \
+  $::env(OBJECTS_DIR)/6_eco_before.spef
 set start_time [clock seconds]
-puts "eco: $input"
-
-# Load the design
-log_cmd read_db $input
-set block [ord::get_db_block]
-set dbu [expr { double([$block getDbUnitsPerMicron]) }]
-if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
-  log_cmd source $::env(PLATFORM_DIR)/derate.tcl
-}
-log_cmd source $::env(PLATFORM_DIR)/setRC.tcl
-
-# Silence the warning that core_clk and ring_clk share no period, given on every report
-suppress_message STA 1010
-
-# Annotate parasitics at both corners
-# ASAP7 has one set of extraction rules, so both corners read the same file unless
-# sign-off's own files are given. Each corner reads it by name, because a single
-# read_spef leaves the fast corner's hold a few ps off.
-proc annotate_parasitics { stage } {
-  global estimate
-  if { $estimate } {
-    log_cmd estimate_parasitics -global_routing
-    return
-  }
-  if { $stage eq "before" && [env_var_exists_and_non_empty QRD_ECO_SPEF_SLOW] &&
-       [env_var_exists_and_non_empty QRD_ECO_SPEF_FAST] } {
-    log_cmd read_spef -corner slow $::env(QRD_ECO_SPEF_SLOW)
-    log_cmd read_spef -corner fast $::env(QRD_ECO_SPEF_FAST)
-    return
-  }
-  set spef $::env(OBJECTS_DIR)/6_eco_$stage.spef
-  if { ![file isfile $spef] } {
-    log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-    log_cmd write_spef $spef
-  }
-  log_cmd read_spef -corner slow $spef
-  log_cmd read_spef -corner fast $spef
-}
-if { !$estimate } {
-  define_process_corner -ext_model_index 0 X
-}
-
-# Start the incremental global route for estimates
-# Global-route estimates need the router's state, so a test on a global-route
-# database starts its incremental session ahead of the first timing.
-if { $estimate } {
-  source_step_tcl PRE GLOBAL_ROUTE
-  log_cmd global_route -start_incremental
-}
-file delete -force $::env(OBJECTS_DIR)/6_eco_before.spef $::env(OBJECTS_DIR)/6_eco_after.spef
-annotate_parasitics before
-
-# Read the constraints in func
-# The port budgets pick their reference register from the parasitics, so the SDC
-# comes after them. Its output loads are then read again with the parasitics.
-set ::clock_tree_built 1
-set ::env(QRD_SDC_MODE) func
-log_cmd read_sdc $::env(QRD_SDC_FILE)
-annotate_parasitics before
-
-# Hold the scan enables for a mode
-# Shift is timed by holding the flops' scan enables high, because the SDC can't be
-# read a second time in one session (OpenSTA can't replace its reference pins). The
-# clock gates' SE pins are held low, since OpenSTA passes no edge through a gate
-# whose SE is high and would leave its registers untimed.
-proc hold_scan_enable { mode } {
-  set scan_pins {}
-  set gate_pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if { ![regexp {^(SDF|ICG)} $master] } {
-      continue
-    }
-    set pin [sta::find_pin "[$inst getName]/SE"]
-    if { $pin eq "NULL" } {
-      continue
-    }
-    if { [string match SDF* $master] } {
-      lappend scan_pins $pin
-    } else {
-      lappend gate_pins $pin
-    }
-  }
-  if { $mode eq "shift" } {
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 $scan_pins
-    set_case_analysis 0 $gate_pins
-  } else {
-    unset_case_analysis $scan_pins
-    unset_case_analysis $gate_pins
-    set_case_analysis 0 [get_ports scan_en]
-  }
-  puts "eco: timing $mode, [llength $scan_pins] scan flops and [llength $gate_pins] clock gates"
-}
-
-# Report one mode at both corners
-# Shift is reported for hold only, since its longer period matters to setup alone.
-# Each line gives the worst slack, the total negative slack and the count of
-# failing endpoints.
-proc report_mode { stage mode } {
-  global summary_file
-  set checks {max min}
-  if { $mode eq "shift" } {
-    set checks {min}
-  }
-  set worst 1e30
-  set summary [open $summary_file a]
-  foreach check $checks {
-    foreach corner {slow fast} {
-      set slack [sta::time_sta_ui [sta::worst_slack_scene $corner $check]]
-      set total [expr { [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner $check]] / 1000.0 }]
-      set failing [llength [find_timing_paths -path_delay $check -scene $corner -slack_max 0 \
-        -group_path_count 100000 -endpoint_path_count 1]]
-      set name [dict get {max setup min hold} $check]
-      set line [format "eco %-6s %-5s %-5s %s  WNS %8.1f ps  TNS %9.3f ns  %5d endpoints" $stage $mode $name \
-        [dict get {slow SS fast FF} $corner] $slack $total $failing]
-      puts $line
-      puts $summary $line
-      set worst [expr { min($worst, $slack) }]
-      report_checks -path_delay $check -scene $corner -group_path_count 20 -endpoint_path_count 1 -format end \
-        > $::env(REPORTS_DIR)/6_eco_${stage}_${mode}_${name}_$corner.rpt
-    }
-  }
-  close $summary
-  return $worst
-}
+puts "eco: $eco_odb"
 
 # Report the violations before
-set summary [open $summary_file w]
-puts $summary "eco: $input"
+set eco_stage before
+source $::env(QRD_FLOW_DIR)/eco_timing.tcl
+set block [ord::get_db_block]
+set summary [open $eco_summary w]
+puts $summary "eco: $eco_odb"
 close $summary
-set worst [report_mode before func]
-hold_scan_enable shift
-set worst [expr { min($worst, [report_mode before shift]) }]
-hold_scan_enable func
+set worst [report_modes]
 
 # Pass an unchanged database on
 # The variant is written even when nothing fails, so that its report and GDS
-# targets always have their inputs.
+# targets always have their inputs. The route step then has nothing to do.
 if { $worst >= 0 } {
   puts "eco: no violations, so the eco variant is the input unchanged"
-  file copy -force $input $output
+  file copy -force $eco_odb $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $input_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-  set summary [open $summary_file a]
+  set summary [open $eco_summary a]
   puts $summary "eco: no violations, input passed on unchanged"
   close $summary
   exit
-}
-
-# Count the antenna violations of the input
-set antennas_before 0
-if { $route && !$estimate } {
-  set antennas_before [check_antennas]
 }
 
 # Remove the fill
@@ -191,15 +49,13 @@ remove_fillers
 # from the stored guides when asked whether it has routes. Repair then estimates
 # the nets that it changes from global routes and keeps the extracted parasitics
 # of every other net.
-if { !$estimate } {
-  source_step_tcl PRE GLOBAL_ROUTE
-  log_cmd global_route -start_incremental
-  grt::clear_route_guides
-  grt::have_routes
-  est::set_parasitics_src global_routing
-}
+source_step_tcl PRE GLOBAL_ROUTE
+log_cmd global_route -start_incremental
+grt::clear_route_guides
+grt::have_routes
+est::set_parasitics_src global_routing
 
-# Record cells, connections and guides
+# Record cells and connections
 proc cell_state { inst } {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
@@ -212,32 +68,71 @@ proc net_pins { net } {
   return [lsort $pins]
 }
 
-proc guide_shapes { net } {
-  set shapes {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend shapes [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  return [lsort $shapes]
-}
-
 set cells {}
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [cell_state $inst]
 }
 set connections {}
-set guides {}
 foreach net [$block getNets] {
   if { [$net getSigType] ni {POWER GROUND} } {
     dict set connections [$net getName] [net_pins $net]
-    dict set guides [$net getName] [guide_shapes $net]
   }
 }
+
+# Outline of a master's pins and obstructions on the routing and cut layers
+proc routing_outline { master } {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach pin [$mterm getMPins] {
+      foreach box [$pin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if { $layer ne "NULL" && [$layer getType] in {ROUTING CUT} } {
+      lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+}
+
+# Keep repair to masters with stored access points
+# A master that no placed cell uses, nor another master of the same outline, has
+# no access points in the database, and the router would then find pin access for
+# every cell again (70 CPU minutes). Repair may not pick such a master.
+set placed {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$inst getPinAccessIdx] >= 0 && ![dict exists $placed [$master getName]] } {
+    dict set placed [$master getName] [routing_outline $master]
+  }
+}
+set placed_outlines {}
+dict for {name outline} $placed {
+  dict set placed_outlines $outline 1
+}
+set barred {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [$master getType] eq "CORE" && ![dict exists $placed [$master getName]] &&
+         ![dict exists $placed_outlines [routing_outline $master]] } {
+      lappend barred [$master getName]
+    }
+  }
+}
+if { [llength $barred] > 0 } {
+  set_dont_use $barred
+}
+puts "eco: repair may not pick [llength $barred] masters without stored access points"
 
 # Repair func setup and hold
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+set hold_margin [expr { [env_var_exists_and_non_empty QRD_ECO_HOLD_MARGIN] ? $::env(QRD_ECO_HOLD_MARGIN) : 5 }]
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -283,12 +178,62 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Find the nets to reroute
-# A net is rerouted when its pins changed or one of its cells was added, resized or
-# moved. The nets of the unchanged cells beside those cells are rerouted too,
-# because their old wires can block the new pins, and the router then stops with
-# DRT-1231 on nets that repair never touched.
+# Record the changes
+proc is_buffer { master } {
+  return [regexp {^(BUF|HB[0-9])} $master]
+}
+
 set changed [changed_cells $block $cells]
+set present {}
+set sized {}
+set added {}
+set moved 0
+foreach inst $changed {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if { ![dict exists $cells $name] } {
+    lappend added "$name $master"
+  } elseif { [lindex [dict get $cells $name] 0] ne $master } {
+    lappend sized "$name [lindex [dict get $cells $name] 0] $master"
+  } else {
+    incr moved
+  }
+}
+foreach inst [$block getInsts] {
+  dict set present [$inst getName] 1
+}
+set removed {}
+dict for {name state} $cells {
+  if { ![dict exists $present $name] && ![string match FILLER* [lindex $state 0]] } {
+    lappend removed "$name [lindex $state 0]"
+  }
+}
+set added_buffers 0
+foreach entry $added {
+  incr added_buffers [is_buffer [lindex $entry 1]]
+}
+set removed_buffers 0
+foreach entry $removed {
+  incr removed_buffers [is_buffer [lindex $entry 1]]
+}
+set summary [open $eco_summary a]
+puts $summary [format "eco: %d cells sized, %d added (%d buffers), %d removed (%d buffers), %d moved by the legaliser" \
+  [llength $sized] [llength $added] $added_buffers [llength $removed] $removed_buffers $moved]
+foreach entry $sized {
+  puts $summary "sized   $entry"
+}
+foreach entry $added {
+  puts $summary "added   $entry"
+}
+foreach entry $removed {
+  puts $summary "removed $entry"
+}
+close $summary
+puts "eco: [llength $sized] cells sized, [llength $added] added, [llength $removed] removed, $moved moved"
+
+# Destroy the wires of the changed nets
+# A net is routed again when its pins changed or one of its cells was added,
+# resized or moved. The detailed router keeps every other wire as it is.
 set reroute {}
 foreach net [$block getNets] {
   set name [$net getName]
@@ -297,14 +242,6 @@ foreach net [$block getNets] {
     dict set reroute $name $net
   }
 }
-set rows {}
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
-    dict lappend rows [[$inst getBBox] yMin] $inst
-  }
-}
-set margin [expr { round($neighbour_margin * $dbu) }]
-set neighbours 0
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -312,184 +249,232 @@ foreach inst $changed {
       dict set reroute [$net getName] $net
     }
   }
-  if { $margin <= 0 } {
-    continue
-  }
-  set box [$inst getBBox]
-  if { ![dict exists $rows [$box yMin]] } {
-    continue
-  }
-  foreach other [dict get $rows [$box yMin]] {
-    set other_box [$other getBBox]
-    if { [$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin } {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $reroute [$net getName]] } {
-        dict set reroute [$net getName] $net
-        incr neighbours
-      }
-    }
-  }
 }
-puts "eco: [llength $changed] cells changed, [dict size $reroute] nets to reroute ($neighbours beside them)"
-
-# Destroy their wires
-set destroyed 0
 dict for {name net} $reroute {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "eco: destroyed the wires of $destroyed nets"
-
-# Route the changed nets globally
-# Pin access comes first, because guides built without the new cells' access
-# points miss their pins and the detailed router then stops with DRT-0206.
-set arguments {}
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-log_cmd pin_access {*}$arguments
-log_cmd global_route -end_incremental \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# Destroy the wires of nets whose guides moved
-# The detailed router keeps every net inside its guides, so a net that the global
-# router moved is routed again too.
-set moved 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if { [$net getSigType] in {POWER GROUND} || [dict exists $reroute $name] ||
-       ([dict exists $guides $name] && [dict get $guides $name] eq [guide_shapes $net]) } {
-    continue
-  }
-  dict set reroute $name $net
-  incr moved
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: $moved more nets are routed again, since the global router moved their guides"
+puts "eco: [dict size $reroute] nets to route again"
 
-# Route the changed nets
-# The router gets threads of its own, so that the ECO can run beside other jobs.
-proc route_nets {} {
-  set arguments {}
-  append_env_var arguments dbProcessNode -db_process_node 1
-  append_env_var arguments OR_SEED -or_seed 1
-  append_env_var arguments OR_K -or_k 1
-  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$arguments
+# Give the changed cells stored access points
+# The database keeps the detailed router's access points of every placed cell, by
+# master, orientation and offset to the M1 to M3 tracks. A changed cell takes those
+# of an unchanged cell in the same place on the track pattern, so the router needs
+# no pin access pass, which takes 70 CPU minutes on this block.
+proc track_period { block direction } {
+  set period 1
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if { [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 3 } {
+      continue
+    }
+    set grid [$block findTrackGrid $layer]
+    if { $grid eq "NULL" } {
+      continue
+    }
+    if { $direction eq "x" } {
+      set patterns [$grid getNumGridPatternsX]
+    } else {
+      set patterns [$grid getNumGridPatternsY]
+    }
+    for { set index 0 } { $index < $patterns } { incr index } {
+      if { $direction eq "x" } {
+        set step [lindex [$grid getGridPatternX $index] 2]
+      } else {
+        set step [lindex [$grid getGridPatternY $index] 2]
+      }
+      set a $period
+      set b $step
+      while { $b != 0 } {
+        set t [expr { $a % $b }]
+        set a $b
+        set b $t
+      }
+      set period [expr { $period / $a * $step }]
+    }
+  }
+  return $period
 }
 
-set violations "not routed"
-if { $route } {
-  set_thread_count $route_threads
+set period_x [track_period $block x]
+set period_y [track_period $block y]
+proc place_class { inst } {
+  global period_x period_y
+  lassign [$inst getLocation] x y
+  return "[$inst getOrient] [expr { $x % $period_x }] [expr { $y % $period_y }]"
+}
 
-  # Route again after a pin without access point
-  # Should the router stop with DRT-1231 all the same, the wires of the nets that
-  # its messages name are destroyed and it runs again. When they name none, every
-  # signal wire goes and the block is routed anew on the kept guides, which is slow.
-  set attempt 1
-  while { 1 } {
-    utl::teeStringBegin
-    set failed [catch { route_nets } message]
-    set log [utl::teeStringEnd]
-    if { !$failed } {
-      break
-    }
-    if { ![string match *DRT-1231* $message] || $attempt == 3 } {
-      error $message
-    }
-    set named {}
-    foreach line [split $log \n] {
-      if { ![string match *DRT-1231* $line] } {
-        continue
-      }
-      foreach word [regexp -all -inline {[^\s(),]+} $line] {
-        set word [string trimright $word .]
-        set net [$block findNet $word]
-        set iterm [$block findITerm $word]
-        if { $net eq "NULL" && $iterm ne "NULL" } {
-          set net [$iterm getNet]
-        }
-        if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-          dict set named [$net getName] $net
-        }
-      }
-    }
-    if { [dict size $named] == 0 } {
-      foreach net [$block getNets] {
-        if { [$net getSigType] eq "SIGNAL" } {
-          dict set named [$net getName] $net
-        }
-      }
-    }
-    puts "eco: the router stopped with DRT-1231, so [dict size $named] more nets are routed again"
-    dict for {name net} $named {
-      if { [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    incr attempt
+# Index the unchanged cells by class
+set twins {}
+foreach inst [$block getInsts] {
+  if { [dict exists $moving [$inst getName]] || [$inst getPinAccessIdx] < 0 } {
+    continue
   }
-
-  # Repair antennas on the rerouted nets
-  # Only violations beyond those of the input count, because every repair costs a
-  # whole pass of the detailed router.
-  if { !$::env(SKIP_ANTENNA_REPAIR_POST_DRT) &&
-       [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
-    set iteration 0
-    while { $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas] > $antennas_before } {
-      repair_antennas
-      route_nets
-      incr iteration
-    }
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-  set_thread_count $::env(NUM_CORES)
-
-  # Count the router's violations
-  set violations 0
-  if { [file isfile $::env(REPORTS_DIR)/6_eco_drc.rpt] } {
-    set drc [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
-    foreach line [split [read $drc] \n] {
-      if { [string match "violation type:*" [string trim $line]] } {
-        incr violations
-      }
-    }
-    close $drc
-  }
-  if { ![design_is_routed] } {
-    puts "eco: some nets are not routed"
+  set class "[[$inst getMaster] getName] [place_class $inst]"
+  if { ![dict exists $twins $class] } {
+    dict set twins $class $inst
   }
 }
-puts "eco: router violations $violations"
 
-# Fill again and connect the supplies
-log_cmd filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+# Find an unchanged cell of the same class or the same outline
+proc find_twin { inst } {
+  global twins outlines
+  set master [$inst getMaster]
+  set place [place_class $inst]
+  if { [dict exists $twins "[$master getName] $place"] } {
+    return [dict get $twins "[$master getName] $place"]
+  }
+  if { ![dict exists $outlines [$master getName]] } {
+    dict set outlines [$master getName] [routing_outline $master]
+  }
+  dict for {class twin} $twins {
+    if { [lrange $class 1 end] ne $place } {
+      continue
+    }
+    set other [lindex $class 0]
+    if { ![dict exists $outlines $other] } {
+      dict set outlines $other [routing_outline [$twin getMaster]]
+    }
+    if { [dict get $outlines $other] eq [dict get $outlines [$master getName]] } {
+      return $twin
+    }
+  }
+  return ""
+}
 
-# Report the violations after
-annotate_parasitics after
-set summary [open $summary_file a]
-puts $summary "eco: [llength $changed] cells changed, [dict size $reroute] nets rerouted, router violations $violations"
+# Move a cell to the nearest free place with a twin
+# A master placed only at other offsets to the M1 and M3 tracks, or only in rows
+# of the other orientation, moves to the nearest free place within two rows and
+# ten sites where a twin exists.
+proc move_to_twin { inst } {
+  global block row_cells row_spans
+  if { ![info exists row_cells] } {
+    set row_cells {}
+    foreach other [$block getInsts] {
+      set box [$other getBBox]
+      dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $other]
+    }
+    set row_spans {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      dict lappend row_spans [$box yMin] \
+        [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$box dy] [$row getOrient]]
+    }
+  }
+  set box [$inst getBBox]
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  set width [$box getDX]
+  set places {}
+  foreach span [dict get $row_spans $y] {
+    lassign $span row_low row_high site height
+    for { set row -2 } { $row <= 2 } { incr row } {
+      for { set step -10 } { $step <= 10 } { incr step } {
+        lappend places [list [expr { abs($step) * $site + abs($row) * $height }] \
+          [expr { $x + $step * $site }] [expr { $y + $row * $height }]]
+      }
+    }
+  }
+  foreach place [lsort -integer -index 0 $places] {
+    lassign $place distance low place_y
+    set high [expr { $low + $width }]
+    if { $distance == 0 || ![dict exists $row_spans $place_y] } {
+      continue
+    }
+    set place_orient ""
+    foreach span [dict get $row_spans $place_y] {
+      lassign $span row_low row_high site height row_orient
+      if { $row_low <= $low && $high <= $row_high } {
+        set place_orient $row_orient
+      }
+    }
+    if { $place_orient eq "" } {
+      continue
+    }
+    set free 1
+    foreach cell [dict get $row_cells $place_y] {
+      lassign $cell cell_low cell_high other
+      if { $other ne $inst && $cell_low < $high && $cell_high > $low } {
+        set free 0
+        break
+      }
+    }
+    if { !$free } {
+      continue
+    }
+    $inst setOrient $place_orient
+    $inst setLocation $low $place_y
+    set twin [find_twin $inst]
+    if { $twin ne "" } {
+      dict lappend row_cells $place_y [list $low $high $inst]
+      return $twin
+    }
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  return ""
+}
+
+# Copy the access points of every changed cell's twin
+# A cell whose twin has another master of the same outline, mostly the other
+# threshold voltage of an SLVT size, is routed as that master. The route step
+# swaps its own master back, from the block's property qrd_eco_stand_ins.
+set outlines {}
+set stand_ins {}
+set orphans {}
+set relocated 0
+foreach inst $changed {
+  set twin [find_twin $inst]
+  if { $twin eq "" } {
+    set twin [move_to_twin $inst]
+    if { $twin ne "" } {
+      incr relocated
+    }
+  }
+  if { $twin eq "" } {
+    lappend orphans "[$inst getName] ([[$inst getMaster] getName] [place_class $inst])"
+    continue
+  }
+  if { [$twin getMaster] ne [$inst getMaster] } {
+    lappend stand_ins [$inst getName] [[$inst getMaster] getName]
+    $inst swapMaster [$twin getMaster]
+  }
+  $inst setPinAccessIdx [$twin getPinAccessIdx]
+  foreach iterm [$inst getITerms] {
+    set twin_iterm [$twin findITerm [[$iterm getMTerm] getName]]
+    foreach pin [[$iterm getMTerm] getMPins] point [$twin_iterm getPrefAccessPoints] {
+      if { $pin ne "" && $point ne "" } {
+        $iterm setAccessPoint $pin $point
+      }
+    }
+  }
+}
+if { [llength $stand_ins] > 0 } {
+  odb::dbStringProperty_create $block qrd_eco_stand_ins $stand_ins
+}
+
+# Find pin access for every cell when one has neither twin nor stand-in
+set arguments {}
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+if { [llength $orphans] > 0 } {
+  puts "eco: [llength $orphans] cells have no twin, so every cell gets pin access again: [lrange $orphans 0 9]"
+  log_cmd pin_access {*}$arguments
+}
+set summary [open $eco_summary a]
+puts $summary [format "eco: %d changed cells took stored access points, %d through a stand-in master, %d after a move, %d had none" \
+  [llength $changed] [expr { [llength $stand_ins] / 2 }] $relocated [llength $orphans]]
 close $summary
-report_mode after func
-hold_scan_enable shift
-report_mode after shift
-hold_scan_enable func
+puts "eco: [expr { [llength $stand_ins] / 2 }] cells stand in another master, $relocated moved, [llength $orphans] have no twin"
 
-# Write the eco variant
+# Route the changed nets globally
+# Congestion is allowed, because the incremental global route of run 008's database
+# ended with GRT-0116, and the detailed router takes only the changed nets' guides.
+log_cmd global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Write the repaired database
 log_cmd write_db $output
 file copy -force $input_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 puts [format "eco: wrote %s in %.1f minutes" $output [expr { ([clock seconds] - $start_time) / 60.0 }]]

@@ -57,27 +57,35 @@ final: route
 	$(ORFS_LATE) finish
 
 # Timing ECO on the routed database
-# flow/eco.tcl repairs 6_final.odb of the base variant and writes 6_1_fill.odb of the
-# variant eco, whose report and GDS are then ORFS's own. ECO_ROUTE_THREADS sets the
-# detailed router's threads alone. QRD_ECO_SPEF_SLOW and QRD_ECO_SPEF_FAST, set in
-# the environment, give it sign-off's parasitics in place of its own extraction.
-ECO_ROUTE_THREADS ?= 8
+# flow/eco.tcl repairs 6_final.odb of the base variant into 6_0_eco.odb of the
+# variant eco, and flow/eco_route.tcl routes the changed nets into 6_1_fill.odb.
+# ORFS's final report and GDS then write the variant's 6_final files, which sign-off
+# and the project's checks read, and flow/eco_report.tcl times them. The variant's
+# 6_eco.rpt records the changes and the slack before and after. ECO_ROUTE_THREADS
+# sets the detailed router's threads alone. QRD_ECO_SPEF_SLOW and QRD_ECO_SPEF_FAST,
+# set in the environment, give the repair sign-off's parasitics in place of its own
+# extraction.
+ECO_ROUTE_THREADS ?= $(FLOW_CORES)
 ECO_HOLD_MARGIN   ?= 5
 FLOW_ECO           = $(FLOW_WORK)/results/asap7/orinoco_qrd/eco
 
-eco: final
-	rm -f $(FLOW_ECO)/6_1_fill.odb $(FLOW_ECO)/6_1_fill.sdc
-	QRD_ECO_BASE=$(FLOW_RESULTS) QRD_ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
-	QRD_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	$(ORFS_LATE) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	test -f $(FLOW_ECO)/6_1_fill.odb
-	$(ORFS_LATE) FLOW_VARIANT=eco do-6_report do-gds
-	cp $(FLOW_ECO)/6_1_fill.sdc $(FLOW_ECO)/6_final.sdc
+ORFS_ECO = QRD_ECO_BASE=$(FLOW_RESULTS) QRD_ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
+	QRD_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ORFS_LATE) FLOW_VARIANT=eco
 
-# The configuration takes the work folder from its variable flow. The project's own
-# checks run after the sign-off command, whatever its verdict, and the target fails
-# if either failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: final
+eco: final
+	rm -f $(FLOW_ECO)/6_0_eco.odb $(FLOW_ECO)/6_1_fill.odb $(FLOW_ECO)/6_1_fill.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
+	test -f $(FLOW_ECO)/6_1_fill.odb
+	$(ORFS_ECO) do-6_report do-gds
+	cp $(FLOW_ECO)/6_1_fill.sdc $(FLOW_ECO)/6_final.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=6_0_eco_report
+
+# The configuration takes the work folder from its variable flow and reads the eco
+# variant. The project's own checks run after the sign-off command, whatever its
+# verdict, and the target fails if either failed. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+signoff: eco
 	signoff validate $(FLOW_SIGNOFF)
 	@status=0; \
 	signoff run $(FLOW_SIGNOFF) -D flow=$(FLOW_WORK) -j $(FLOW_CORES) $(SIGNOFF_ARGS) || status=1; \

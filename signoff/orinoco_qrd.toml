@@ -4,14 +4,16 @@ design = "design.json"
 # 80,000 cells and six SRAMs flat: every tool gets three times its time-out
 patience = 3
 
-# The flow's work folder; make signoff passes its own
+# The flow's work folder, which make signoff passes, and the variant signed off: eco
+# is the routed database after the timing ECO, base the one before it
 [vars]
 flow = "build/flow"
+variant = "eco"
 
 [files]
 synth = "$flow/results/asap7/orinoco_qrd/base/1_2_yosys.v"
-odb = "$flow/results/asap7/orinoco_qrd/base/6_final.odb"
-gds = "$flow/results/asap7/orinoco_qrd/base/6_final.gds"
+odb = "$flow/results/asap7/orinoco_qrd/$variant/6_final.odb"
+gds = "$flow/results/asap7/orinoco_qrd/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -119,10 +119,10 @@ It runs the model tests, the unit tests, the sign-off checks that need only the 
 and `signoff run --early` on the placed database. It took 34 minutes on 8 cores at its last landing. Other
 targets: `make bench` (the testbench alone, about 2 minutes with its build), `make place`,
 `make check-floorplan`, `make picture`, `make vectors` (regenerates `tests/cases/` from the model),
-`make cts`, `make route`, `make final` and `make signoff` (the later stages, the whole sign-off
-run and then the project's own checks: 5 hours on 8 threads in run 008, 3 of them in detailed
-routing), `make eco` (a timing ECO on the routed database, not yet part of `make signoff` and not
-yet routed to the end on this block), `make check-own` (the project's own
+`make cts`, `make route`, `make final`, `make eco` (the timing ECO on the routed database, which
+writes the variant `eco` that sign-off reads) and `make signoff` (the later stages, the whole
+sign-off run and then the project's own checks: 5 hours on 8 threads in run 008, 3 of them in
+detailed routing), `make check-own` (the project's own
 checks beside the sign-off command: four-state simulation, scan shift, clock insertion and skew,
 SLVT share and the register file's per-port slack), `make views` (the hand-off views) and
 `make layout-picture`.
