@@ -35,7 +35,9 @@ east edge, both on M4. The ring, scan and reset pins are on the south edge on M5
 rails on M1 and M2, 0.12 um M5 straps on a 10.8 um pitch (5.4 um over the SRAMs, whose supply
 pins run on M4), and a mesh of 1.6 um straps on a 20 um pitch on M8 and M9. The M9 straps are the
 block's power pins. The vias from M5 to M8 are spaced 80 nm apart and those from M8 to M9 114 nm
-apart, as the DRC deck requires. The mesh is to be sized again from the first power figure.
+apart, as the DRC deck requires. Each stack from M5 to M8 holds at most eight rows of cuts, so
+that its M6 and M7 pads stay 0.614 um tall, within the 640 nm that M6.W.2 allows. A stack of the
+full 1.6 um strap left 1.574 um pads. The mesh passes its IR drop limit at 73 mW (run 008).
 
 Clock
 ~~~~~
