@@ -67,8 +67,9 @@ ci-sources:
 	$(MAKE) --no-print-directory bench-counters
 	$(MAKE) --no-print-directory SIGNOFF_CORES=$(CI_SOURCE_CORES) check-rtl
 
+# The flow's own makefile is not safe to run in parallel, so it gets one job.
 ci-flow:
-	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory -j 1 place
 	$(MAKE) --no-print-directory -j 2 --output-sync=target check-floorplan check-early
 
 clean:
