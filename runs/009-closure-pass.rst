@@ -1,0 +1,89 @@
+Run 009: closure pass
+=====================
+
+This run took a clean clone of commit ``281c980`` through every stage with ``make signoff
+FLOW_CORES=8 SIGNOFF_ARGS=--record``, in a folder where the locked limits lie beside the
+checkout, so that the lock check runs. Against run 008 it carries these changes, each made at the
+cause that run 008's reports showed:
+
+==========  ===========================================================================
+Commit      Change
+==========  ===========================================================================
+``9410b29`` clock gates' tree planned from where the tree builder leaves the gates
+``b0a9765`` scan chains kept within each clock gate, SRAM clocks aimed 45 ps ahead
+``dfd774d`` the locked outline (die 224.586 x 173.34 um), every Gram bank mirrored (MY)
+``2b11498`` scan ports buffered in the stitch stage, clock trunk on M6 and M7 with twice the
+            width and spacing, design repair aimed 10% below the slew and capacitance limits
+``8e6bb1f`` register file write selects registered a cycle ahead (RTL change after freeze)
+``281c980`` grid via stacks from M5 to M8 kept to eight rows of cuts
+==========  ===========================================================================
+
+The grid was checked alone before the run. A GDS streamed from the floorplan database, with no
+cells placed, went through the sign-off drc on the same 83 windows with each grid: the old one
+gave ``fail rule/M6.W.2: 101 of 'Max. vertical width of M6 : 640nm'``, all 0.054 x 1.574 um, and
+the new one no rule item. A KLayout measurement of every merged M6 and M7 pad over the whole die
+found 391 pads 0.614 um tall and none taller. Fewer cuts raise the grid's resistance. OpenROAD's
+own grid analysis, on run 008's tree database with each grid, read 16 to 18% more worst drop,
+which on run 008's measured 2.0% gives about 2.4%.
+
+Stage times
+-----------
+
+==================================  ==========  ======================================
+Stage                               Time        Note
+==================================  ==========  ======================================
+synthesis                           5.2 min
+floorplan, macros, taps, grid       3.0 min
+placement, resizing, legalization   19.4 min    global placement 11.3 min
+clock tree and repair               8.4 min
+global route                        11.2 min    pin access 6.0 min, routing 1.1 min
+detailed route                      see below   8 threads
+==================================  ==========  ======================================
+
+Clock tree and hold buffers
+---------------------------
+
+The balancing found 114 groups with mean latencies of 199.0 to 337.9 ps, and ended at 284.4 to
+343.7 ps with 294 delay buffers. Repair after the tree found 37 setup and 4,082 hold endpoints and
+inserted 4,936 hold buffers. The database holds exactly that many cells named ``hold`` and a
+number, counted by name (run 008's log line said 5,666, while its database held 13,945, because
+the repair's count restarts partway through: ``hold11331`` to ``hold19609`` and ``hold19611`` to
+``hold25276``). Scan chains kept within each clock gate and the SRAMs clocked 45 ps ahead cut
+the hold buffers to about a third, and those directly in front of SRAM inputs from 1,894 to 514.
+
+Global routing
+--------------
+
+Mirroring Gram banks 2 and 3 leaves the channel between the Gram columns to banks 0 and 1. A
+trial of the same floorplan (commit ``2b11498``, before the RTL change) was judged at global
+route first, and this run repeats it:
+
+=========================================  ==============  ==============
+Global route                               Run 008         Run 009
+=========================================  ==============  ==============
+wirelength                                 727,743 um      694,206 um
+extra iterations to no overflow            11              4
+M2 demand (usage)                          230,950 (42.1%) 222,976 (41.1%)
+M3 demand (usage)                          317,629 (36.1%) 323,198 (37.1%)
+M6 and M7 demand                           114,847         127,429
+densest 10 um square of the channel        98%             97%
+most hold buffers in a 10 x 20 um square   783             395
+hold buffers                               13,945          4,936
+=========================================  ==============  ==============
+
+The trunk, the gates' root nets and the SRAM branch, 18 nets, were routed on M6 and M7 with
+the rule ``clock_trunk``. The densest square is still in the channel, at its north end. Of its 97 um2 of cells, the Gram
+array's registers and logic take 53 and hold buffers 20.
+
+Timing at global route, propagated clocks, global-route parasitics, mode func:
+
+============  ===========================  ==============================================
+Corner        Setup WNS (TNS)              Hold WNS
+============  ===========================  ==============================================
+SS            -24.3 ps (-0.375 ns)         +0.9 ps
+FF            +196.5 ps                    -8.9 ps, ``u_r_buf.out_word`` from SRAM outputs
+============  ===========================  ==============================================
+
+The worst setup paths now end at ``u_gram_array.real_pair``, not in the register file, whose
+write paths left the top of the list. The hold misses at FF are from the R buffer's SRAM outputs
+to its output registers, which the 45 ps advance of the SRAM clocks brought closer.
