@@ -82,6 +82,16 @@ def gram_order_channel():
     return h
 
 
+def imag_total_channel():
+    # Im G(0,1) must clamp only in its last sum while G(0,0) and G(1,1) stay at 32766.
+    # Exact sums cannot exceed the larger diagonal, so column 1 is close to j times
+    # column 0 and every row term of Im G(0,1) rounds up to 8192.
+    h = zero_channel()
+    for r in range(4):
+        h[r][0], h[r][1] = ((1022, 64), (-63, 1022)) if r % 2 == 0 else ((1022, 63), (-64, 1022))
+    return h
+
+
 def full_scale_channel(value):
     return [[value] * 4 for _ in range(4)]
 
@@ -171,6 +181,7 @@ def conj64(swapped):
 def saturation():
     case = Case("saturation")
     case.tone(gram_order_channel(), 0)
+    case.tone(imag_total_channel(), 0)
     case.tone(full_scale_channel((-2048, -2048)), 0)
     case.tone(full_scale_channel((-2048, 0)), 0xFFFF)
     case.tone(full_scale_channel((2047, 2047)), 100)
