@@ -136,6 +136,12 @@ set hold_margin [expr { [env_var_exists_and_non_empty QRD_ECO_HOLD_MARGIN] ? $::
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# Repair slew and capacitance first
+# Run 009's routed database had 67 pins over the slew limit at SS, up to 0.39 ns on
+# a BUFx10 that drove 81 scan enables over 51 um: cells moved after the placement's
+# repair, which had aimed 10% low on estimated wires.
+log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 log_cmd repair_timing -setup_margin 0 -hold_margin $hold_margin -repair_tns 100 -verbose
 
 # Repair shift hold

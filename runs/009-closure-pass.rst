@@ -37,7 +37,7 @@ floorplan, macros, taps, grid       3.0 min
 placement, resizing, legalization   19.4 min    global placement 11.3 min
 clock tree and repair               8.4 min
 global route                        11.2 min    pin access 6.0 min, routing 1.1 min
-detailed route                      see below   8 threads
+detailed route                      2 h 36 min  8 threads, routing 2 h 27 min, peak 29.7 GB
 ==================================  ==========  ======================================
 
 Clock tree and hold buffers
@@ -87,3 +87,22 @@ FF            +196.5 ps                    -8.9 ps, ``u_r_buf.out_word`` from SR
 The worst setup paths now end at ``u_gram_array.real_pair``, not in the register file, whose
 write paths left the top of the list. The hold misses at FF are from the R buffer's SRAM outputs
 to its output registers, which the 45 ps advance of the SRAM clocks brought closer.
+
+Detailed routing
+----------------
+
+=========  =====================  ==========  =====================  ==========
+Pass       Run 008 violations     Time        Run 009 violations     Time
+=========  =====================  ==========  =====================  ==========
+0          21,262                 43 min      21,772                 37 min
+1          2,746                  58 min      2,376                  60 min
+2          1,725                  28 min      1,288                  31 min
+3          45                     16 min      37                     13 min
+4 to 6     8, 8, 0                            4, 4, 0                7 min
+=========  =====================  ==========  =====================  ==========
+
+Routing took 2 h 27 min against about 3 h, with no violation at the end. The first pass found as
+many violations as before, so relieving the channel did not set the router's time. Where the
+first pass's violations lie was not measured, because the router writes its report only every
+fifth pass. Detailed routing still takes most of a session, which leaves too little room
+for an ECO round and the sign-off run after it.
