@@ -31,6 +31,7 @@ proc annotate_parasitics {} {
   if { $eco_stage eq "before" } {
     set eco_spef $::env(OBJECTS_DIR)/6_eco_before.spef
     if { ![file isfile $eco_spef] } {
+      source $::env(QRD_FLOW_DIR)/via_resistance.tcl
       define_process_corner -ext_model_index 0 X
       log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
       log_cmd write_spef $eco_spef

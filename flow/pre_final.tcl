@@ -3,3 +3,6 @@
 # the final report. These are the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Give the vias their resistance before extraction
+source $::env(QRD_FLOW_DIR)/via_resistance.tcl
