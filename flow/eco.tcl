@@ -137,6 +137,53 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
+# Buffer a register's clock far from its leaf driver
+# The placer left one register of run 009 88 um from the leaf buffer that the tree
+# builder gave it, and sign-off read 89 ps of clock slew there at TT against 60. A
+# tree buffer halfway takes half the wire, and repair below meets the latency change.
+set clock_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set far_clock_um 70
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffers 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver eq "" } {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] || ![string match SDF* [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if { (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) <= $far_clock_um } {
+      continue
+    }
+    set name eco_clock_buffer_$clock_buffers
+    set inst [odb::dbInst_create $block $clock_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    $iterm disconnect
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    $iterm connect $output
+    $inst setLocation [expr { int(($x + $driver_x) / 2) }] [expr { int(($y + $driver_y) / 2) }]
+    $inst setPlacementStatus PLACED
+    puts [format "eco: clock buffer %s for %s, %.1f um from %s" $name [[$iterm getInst] getName] \
+      [expr { (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) }] [[$driver getInst] getName]]
+    incr clock_buffers
+  }
+}
+puts "eco: $clock_buffers clock buffers for registers over $far_clock_um um from their leaf driver"
+
 # Repair slew and capacitance first
 # Run 009's routed database had 67 pins over the slew limit at SS, up to 0.39 ns on
 # a BUFx10 that drove 81 scan enables over 51 um: cells moved after the placement's
