@@ -50,7 +50,7 @@ and SRAM clock pin at SS and FF. The tree is built in three parts by ``flow/pre_
 * A trunk of two BUFx12f buffers takes the clock from the pin, about 90 um apart, to the centroid
   of the registers (a clock gate counts with the registers behind it), and ends there in a BUFx24
   that drives the branch roots. The trunk nets, the root nets of the clock gates and the SRAM
-  branch are routed on M6 and M7 with twice the width and spacing (``flow/pre_global_route.tcl``),
+  branch are routed on M6 and M7 with twice the spacing (``flow/pre_global_route.tcl``),
   so that routing cannot detour them through the crowded lower layers.
 * One root drives the registers that no clock gate drives, and the tree builder builds that
   branch. Every clock gate first moves to the centroid of its registers, where the tree builder

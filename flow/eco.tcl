@@ -169,12 +169,12 @@ foreach net [$block getNets] {
     }
     set name eco_clock_buffer_$clock_buffers
     set inst [odb::dbInst_create $block $clock_master $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
+    set clock_net [odb::dbNet_create $block ${name}_net]
+    $clock_net setSigType CLOCK
     $iterm disconnect
     [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $output
-    $iterm connect $output
+    [$inst findITerm Y] connect $clock_net
+    $iterm connect $clock_net
     $inst setLocation [expr { int(($x + $driver_x) / 2) }] [expr { int(($y + $driver_y) / 2) }]
     $inst setPlacementStatus PLACED
     puts [format "eco: clock buffer %s for %s, %.1f um from %s" $name [[$iterm getInst] getName] \
@@ -307,6 +307,37 @@ dict for {name net} $reroute {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
+}
+
+# Route the clock trunk again at the layers' own width
+# Twice the minimum width on M6 and M7 is an even multiple of it, which M6.W.3 and
+# M7.W.3 forbid (32 markers in run 009's sampled windows). The rule keeps its double
+# spacing. Reconnecting a pin of each trunk net makes the global router take it again.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if { $trunk_rule ne "NULL" } {
+  foreach layer_name {M6 M7} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set layer_rule [$trunk_rule getLayerRule $layer]
+    if { $layer_rule ne "NULL" && [$layer_rule getWidth] != [$layer getWidth] } {
+      $layer_rule setWidth [$layer getWidth]
+    }
+  }
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
+  set trunk_nets 0
+  foreach net [$block getNets] {
+    if { [$net getNonDefaultRule] ne $trunk_rule } {
+      continue
+    }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set reroute [$net getName] $net
+    incr trunk_nets
+  }
+  puts "eco: $trunk_nets clock trunk nets to route again at the layers' own width"
 }
 puts "eco: [dict size $reroute] nets to route again"
 

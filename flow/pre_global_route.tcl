@@ -15,7 +15,7 @@ foreach {layer adjust} $qrd_adjust {
   puts "qrd: global-route adjustment $layer $adjust"
 }
 
-# Route the clock trunk on M6 and M7 with double width and spacing
+# Route the clock trunk on M6 and M7 with double spacing
 # The global router puts every net of type CLOCK in the clock layer range, leaves
 # included, and the leaves must stay low to reach the flops. The other clock nets
 # are therefore typed as signals for global routing alone, and
@@ -26,7 +26,9 @@ if { [info exists ::env(QRD_ECO_BASE)] } {
   return
 }
 set qrd_trunk_patterns {core_clk core_clk_trunk_* core_clk_gates_* core_clk_srams}
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Twice the minimum width would be an even multiple of it, which M6.W.3 and M7.W.3
+# forbid, so the rule doubles the spacing alone.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
 set ::qrd_retyped_nets {}
 set trunk_nets 0
