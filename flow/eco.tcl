@@ -27,10 +27,37 @@ puts $summary "eco: $eco_odb"
 close $summary
 set worst [report_modes]
 
+# Find the nets over the slew limit on extracted parasitics
+# Repair below sees the nets on global-route estimates, which read far less slew
+# than extraction on long nets: it found one pin of run 009 over the limit where
+# sign-off found 67 on two scan-enable nets (0.393 ns). They are split below.
+set slew_report $::env(REPORTS_DIR)/6_eco_slew.rpt
+sta::redirect_file_begin $slew_report
+report_check_types -max_slew -violators
+sta::redirect_file_end
+set slew_nets {}
+set stream [open $slew_report]
+foreach line [split [read $stream] \n] {
+  if { [regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name] } {
+    set pin [get_pins -quiet $pin_name]
+    if { $pin ne "" } {
+      set net [get_nets -quiet -of_objects $pin]
+      if { $net ne "" } {
+        dict incr slew_nets [get_full_name $net]
+      }
+    }
+  }
+}
+close $stream
+puts "eco: [dict size $slew_nets] nets over the slew limit: [dict keys $slew_nets]"
+set summary [open $eco_summary a]
+puts $summary "eco: [dict size $slew_nets] nets over the slew limit on extracted parasitics"
+close $summary
+
 # Pass an unchanged database on
 # The variant is written even when nothing fails, so that its report and GDS
 # targets always have their inputs. The route step then has nothing to do.
-if { $worst >= 0 } {
+if { $worst >= 0 && [dict size $slew_nets] == 0 } {
   puts "eco: no violations, so the eco variant is the input unchanged"
   file copy -force $eco_odb $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $input_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -136,6 +163,58 @@ set hold_margin [expr { [env_var_exists_and_non_empty QRD_ECO_HOLD_MARGIN] ? $::
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# Split each net over the slew limit
+# The loads beyond the median distance from the driver move to a copy of the
+# driver, placed at their centroid and fed from the driver's net.
+set slew_buffers 0
+foreach net_name [dict keys $slew_nets] {
+  set net [$block findNet $net_name]
+  if { $net eq "NULL" } {
+    puts "eco: no net $net_name in the database, not split"
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if { $driver eq "" || [llength $loads] < 4 || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    puts "eco: net $net_name is not a buffer's net of four loads or more, not split"
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set ranked {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend ranked [list [expr { abs($x - $driver_x) + abs($y - $driver_y) }] $iterm $x $y]
+  }
+  set far [lrange [lsort -integer -index 0 $ranked] [expr { [llength $ranked] / 2 }] end]
+  set sum_x 0
+  set sum_y 0
+  foreach entry $far {
+    incr sum_x [lindex $entry 2]
+    incr sum_y [lindex $entry 3]
+  }
+  set name eco_slew_buffer_$slew_buffers
+  set inst [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $branch
+  foreach entry $far {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $inst setLocation [expr { $sum_x / [llength $far] }] [expr { $sum_y / [llength $far] }]
+  $inst setPlacementStatus PLACED
+  puts "eco: split $net_name, [llength $far] of [llength $loads] loads behind $name"
+  incr slew_buffers
+}
 
 # Buffer a register's clock far from its leaf driver
 # The placer left one register of run 009 88 um from the leaf buffer that the tree
