@@ -78,17 +78,32 @@ for { set q 0 } { $q < 4 } { incr q } {
     entries $words $operand]
 }
 set entry_ends [list $words D $word_gates ENA]
+
+# Write addresses
+# A write port's address is registered a cycle ahead as one-hot selects in the
+# register file (bits 24p to 24p+23 of each flattened select array), and the data
+# source as one-hot picks in each slice of the factor unit, so each port's address
+# is timed in two steps: from the pipeline's stage
+# registers to the selects, and from the selects to the words.
+proc write_selects { port } {
+  return [bits {u_factor\.u_ctx_rf\.write_(context|slot)_select} [expr { 24 * $port }] [expr { 24 * $port + 23 }]]
+}
+set stage_registers {u_factor\.stage_(context|perm|busy|step|start|issue)\[}
 dict set ports "write 0" [list \
   "scaled row" {u_factor\.u_row_scale\.r_entry0\[} $entry_ends \
   "row lane 1" [bits {u_factor\.row_delay\[15\]} 32 63] $entry_ends \
   "row lane 2" [bits {u_factor\.row_delay\[16\]} 0 31] $entry_ends \
   "pair result" {u_factor\.u_offdiag_update\.new_entry\[} $entry_ends \
-  address "[stages stage_context {14 15 16 18 19 20}]|[stages stage_perm {14 15 16 18 19 20}]|$flags" $entry_ends]
+  "data pick" {u_factor\.g_write_group\[\d+\]\.pick_0\[} [list $words D] \
+  address [write_selects 0] $entry_ends \
+  "address ahead" $stage_registers [list [write_selects 0] D]]
 dict set ports "write 1" [list \
   "row lane 1" [bits {u_factor\.row_delay\[17\]} 32 63] $entry_ends \
   "row lane 0" [bits {u_factor\.row_delay\[15\]} 64 95] $entry_ends \
   load [bits {u_factor\.load_hold} 64 255] $entry_ends \
-  address "[stages stage_context {15 17 18 20 21 22 23}]|[stages stage_perm {15 17}]|$flags" $entry_ends]
+  "data pick" {u_factor\.g_write_group\[\d+\]\.pick_1\[} [list $words D] \
+  address [write_selects 1] $entry_ends \
+  "address ahead" $stage_registers [list [write_selects 1] D]]
 set state_operand [list {u_factor\.state_operand\[} D]
 dict set ports "pivot-state read" [list \
   address "${rf}g_state_read\\\[\\d+\\\]\\.context_select\\\[" $state_operand \

@@ -5,13 +5,13 @@ tone it takes the channel estimate H from an AXI4-Stream, forms the regularized 
 G = H^H H + sigma^2 I, factors it as R^H R = P^T G P with greedy pivoting, and sends R and the
 permutation P to the detector on a second AXI4-Stream, one tone every 13.3 cycles at 1.0625 GHz. It
 is one flat ASAP7 macro with six `fakeram7_64x256` SRAMs and a register ring on its own 100 MHz
-clock. The block is **not signed off**. Run 008 took it from a clean checkout to a routed GDS with
-no router violation, and ran the whole sign-off command on that GDS in both modes. Its verdict was
-SIGNOFF FAIL. Three checks failed on the design: DRC (88 markers of one rule, in the power grid's
-via stacks), slack (-61.2 ps of setup at SS, -23.2 ps of hold at FF) and electrical (slew on 9 to
-19 pins, 12 unbuffered scan ports). Thirteen more failed only because `signoff/pending` still
-listed them from run 007, when they could not run. Those rows are now removed, and the three open
-checks are listed there with their figures.
+clock. The block is **not signed off**. Run 009 took it from a clean checkout to a routed GDS
+with no router violation, in 3.4 hours to the end of detailed routing, and ran the whole sign-off
+command on that database before its timing ECO: SIGNOFF FAIL, with 24 checks passed, setup met at
+SS, FF and TT, and four checks open or failed on small counts. Hold missed by 8.1 ps on two scan
+paths, slew by 0.073 ns on 67 pins of two scan-enable nets, clock slew on one register, and DRC on
+32 markers of the clock trunk's double-width wires. The ECO stage that answers each of them ran on
+that database next (`runs/009-closure-pass.rst`).
 
 ![Routed layout](runs/layout.png)
 
@@ -23,19 +23,21 @@ the R buffer in the northeast. The M8 and M9 mesh covers the whole die.*
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate | at most 14 cycles a tone | 13.33 cycles a tone (`FIGURE cycles_per_tone`) | bench `test=workload`, sign-off `bench`, `f9610d5` |
-| Bit-exact results | every tone equal to the model | 11 of 11 bench runs pass | `signoff --only bench`, `f9610d5` |
-| Mutants | 26 of 30 and 14 of 20 caught | pass, 2 survivors (explained in `runs/002-synthesized-form.rst`) | `signoff --only mutants`, `f9610d5` |
-| Line and branch coverage | 90% | pass | `signoff --only coverage`, `f9610d5` |
-| Planned size | about 50,000 cells | 79,558 cells after synthesis (planned size corrected) | run 004, `886a28b` |
-| core_clk at SS with OCV | 941 ps, no negative slack | -61.2 ps setup at SS in mode func, 55 endpoints, register file write data (missed) | sign-off `slack`, run 008, `390358c` |
-| Utilization | 54% | 53.5% of the scan netlist and SRAMs (freeze); 56.9% routed | run 008 |
-| Hold | no negative slack at SS and FF | -23.2 ps at FF, 357 endpoints at SRAM data inputs; -17.4 ps at SS on a scan input port (missed) | sign-off `slack`, run 008 |
-| Insertion delay, skew | at most 350 ps, 80 ps | 362.6 ps (missed) and 69.5 ps at SS, 272.6 ps and 65.3 ps at FF, from the final parasitics; the revised tree reads 337.5 ps and 73.0 ps at SS at the tree stage, not yet routed | `make check-clocks`, run 008; `b0a9765` |
-| SLVT share | at most 28% | 2.8% | `make check-slvt`, run 008 |
-| Static IR drop | at most 3% per rail | 2.0% on VSS, 1.6% on VDD, fed at the M9 pins, 73.2 mW on the workload at TT | sign-off `ir`, `power`, run 008 |
-| DRC, LVS, antennas | clean | LVS and antennas pass; DRC has 88 markers of M6.W.2 in the grid's via stacks (missed) | sign-off, run 008 |
-| Scan shift | every chain | 9 chains, 10,291 flip-flops, no error on the final netlist | `make check-scan`, run 008 |
+| Sustained rate | at most 14 cycles a tone | 13.33 cycles a tone (`FIGURE cycles_per_tone`) | sign-off `bench`, run 009, `281c980` |
+| Bit-exact results | every tone equal to the model | 15 of 15 bench items pass | sign-off `bench`, run 009, `281c980` |
+| Mutants | 85% of 30 and 70% of 20 caught | 28 of 30 and 20 of 20 (with 1 equivalent) after the saturation tone; 2 survivors explained in `runs/002-synthesized-form.rst` | sign-off `mutants`, `e3a451a` |
+| Line and branch coverage | 90% | pass | sign-off `coverage`, run 009, `281c980` |
+| Planned size | about 50,000 cells | 79,789 cells after synthesis, 84,694 placed (planned size corrected) | run 009 |
+| core_clk at SS with OCV | 941 ps, no negative slack | +14.2 ps setup at SS, +135.8 ps at TT, +191.0 ps at FF, in both modes, before the ECO | sign-off `slack`, run 009, `281c980` |
+| Hold | no negative slack at SS and FF | -8.1 ps at FF and -6.9 ps at SS, 1 to 2 endpoints from `scan_in[4]`, before the ECO (missed) | sign-off `slack`, run 009 |
+| Outline and utilization | die at most 38,950 um2, 54% | 224.586 x 173.34 um (38,930 um2, pass); 53.5% of the scan netlist and SRAMs at freeze, 55.8% routed | sign-off `size`, `make check-clocks`, run 009 |
+| Insertion delay, skew | at most 350 ps, 80 ps | 318.1 ps and 103.6 ps at SS (skew missed, SRAM clock pins 70 ps ahead of the register mean), 219.9 ps and 60.1 ps at FF | `make check-clocks`, run 009 before the ECO |
+| SLVT share | at most 28% | 3.1% | `make check-slvt`, run 009 |
+| Static IR drop | at most 3% per rail | 2.14% (15.0 mV) worst rail, fed at the M9 pins, 73.4 mW on the workload at TT | sign-off `ir`, `power`, run 009 |
+| DRC, LVS | clean | LVS passes; DRC has 30 markers of M6.W.3 and 2 of M7.W.3 on the clock trunk's double-width wires in the 83 windows sampled (missed); M6.W.2 is gone | sign-off, run 009 |
+| Electrical | slew 0.32 ns, every port buffered | 67 pins over at SS, 0.393 ns worst, on two scan-enable nets (missed); every port buffered | sign-off `electrical`, run 009 |
+| Scan shift | every chain | 9 chains, 10,422 flip-flops, no error on the final netlist | `make check-scan`, run 009 |
+| Four-state reset | no unknown control output | pass | `make check-4state`, run 009 |
 
 ## RTL freeze
 
@@ -65,39 +67,38 @@ on it and pass.
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`, `doc/integration.rst`), the
 review table (`doc/design_review.rst`), the bit-exact reference model with its tests and vectors,
-the full RTL at six contexts (frozen), the self-checking testbench, coverage and mutants, the
-constraints for both modes, scan stitching, and the flow from a clean checkout to a routed GDS with
-the designed floorplan, pins, power grid and clock tree. On that GDS (run 008) the sign-off
-command passed gate-level simulation, equivalence, the RTL match, crossings, placement, grid,
-routing, antennas, LVS, power, IR drop, parasitics, corners, clocks, constraints and exceptions,
-and the project's scan shift, four-state and SLVT checks passed, as did the skew limit of its
-clock check.
+the RTL at six contexts, the self-checking testbench, coverage and mutants, the constraints for
+both modes, scan stitching with buffered scan ports, and the flow from a clean checkout to a routed
+GDS with the designed floorplan, pins, power grid and clock tree. On run 009's routed database the
+sign-off command passed the lock, design, bench, size, structure, placement, coverage, grid,
+crossings, macros, equivalence, parasitics, corners, LVS, exceptions, constraints, SDC, power,
+routing, gate-level simulation, IR drop and mutant checks, and setup at every corner. The project's
+scan shift, four-state and SLVT checks passed, as did insertion delay at SS and FF and skew at FF.
 
-Open, in the order they will be worked (`signoff/pending` lists each with its figure):
+Open (`signoff/pending` lists each with its figure):
 
-- Timing. Setup misses by 61.2 ps at SS on the register file's write data (55 endpoints), hold by
-  23.2 ps at FF on SRAM data inputs (357 endpoints) and by 17.4 ps at SS on a scan input port.
-  The repair on global-route parasitics is skipped (`SKIP_INCREMENTAL_REPAIR`), because its
-  incremental reroute did not end in 30 minutes, so these are to be fixed by a scripted ECO on the
-  routed database, which is not written yet.
-- DRC: 88 markers of M6.W.2 in the sampled windows, where the grid's stacked vias from M5 to the
-  1.6 um M8 straps leave M6 shapes 1.57 um tall. The grid needs via stacks that keep M6 within
-  640 nm, and the whole flow must then run again.
-- Electrical: slew up to 0.328 ns against 0.32 on 9 to 19 pins, and 12 scan ports that reach
-  logic with no buffer, because the chains are stitched after the flow buffers the ports.
-- Clock insertion: 362.6 ps at SS against 350, at an SRAM clock pin. The committed tree (revised
-  after run 008) reads 337.5 ps and 73.0 ps of skew at SS at the tree stage, with scan chains kept
-  within each clock gate and the SRAMs clocked 45 ps ahead, which halved the hold buffers in that
-  trial (10,724 to 5,341). It is not yet routed. The trunk is routed like any clock net, so the
-  planned M6 and M7 for it are not enforced.
-- Detailed routing takes 3 hours on 8 threads, with 21,262 violations after its first pass, 14,083
-  of them on M2 in the densest rows. Run 008 had 13,945 hold buffers (14% of the cells), 768 of
-  them in one 10 x 20 um square beside the western SRAMs' data pins.
-- The register file's write ports miss setup by 61.2 ps at SS (`make check-rf-slack`, final
-  parasitics), the same paths as the sign-off's worst.
-- The M8/M9 mesh is sized from stock settings; IR drop passes at 2.0%, fed at the M9 pins.
-- The cell count is about 80,000, not the planned 50,000, so the outline grew from the plan's
-  198 x 153 um to 223 x 172 um (`runs/001-trial-synthesis.rst`).
+- Hold: -8.1 ps at FF and -6.9 ps at SS on one or two paths from `scan_in[4]` to a register of
+  the inverse root, before the ECO.
+- Electrical: 67 pins over the 0.32 ns slew limit at SS (0.393 ns worst), all on two scan-enable
+  nets behind placement buffers with 81 and 68 loads. The flow's own extraction gave the vias no
+  resistance, so it read far less slew than sign-off; the final report and the ECO now give the
+  vias the platform's resistance, and the ECO splits nets that extraction puts over the limit.
+- Clock slew: 89.4 ps at TT (limit 60) at one register that the placer left 88 um from its leaf
+  buffer. The ECO gives such a register a tree buffer halfway.
+- DRC: 30 markers of M6.W.3 and 2 of M7.W.3 on the clock trunk, whose non-default rule doubled the
+  width, an even multiple of the minimum that the deck forbids. The rule now doubles the spacing
+  alone, and the ECO routes the trunk again at the layers' own width.
+- Clock skew at SS: 103.6 ps against 80 over every register and SRAM clock pin, because the SRAM
+  clock pins arrive at 214.6 to 250.2 ps against a register mean of 287.9 ps. The tree aimed them
+  45 ps ahead on an M5 estimate of the clock wires, but their branch was then routed on M6 and M7
+  with the trunk's rule, which is faster. Insertion delay (318.1 ps) passes.
+- The register file's port check (`make check-rf-slack`) did not recognise the write ports'
+  registered selects after the RTL change and reported their address paths as missing. Every
+  port's data and the read ports meet setup and hold at SS and FF with at least 25 ps. The check
+  is rewritten for the new selects.
+- Detailed routing still takes 2.5 hours on 8 threads, with 21,772 violations after its first pass.
+  Mirroring Gram banks 2 and 3 cut global-route wire by 4.6% and the densest channel's hold
+  buffers by half, but not the router's first pass.
 - The sign-off tool reports two surviving mutants. One relabels contexts and is equivalent, so no
   test can catch it. The other removes the stop at all ones of a 32-bit counter. The testbench's
   run `test=counter_stop` catches it by depositing a count just below all ones, but the tool
@@ -105,13 +106,8 @@ Open, in the order they will be worked (`signoff/pending` lists each with its fi
 - In the four-state simulation (`make check-4state`) the counter snapshot handshake stays unknown,
   because its registers have no reset by design. No control output is unknown, but the counters
   read 0 there.
-- The lock check was N/A in run 008, because that checkout had no locked copy beside it. In the
-  working copy `signoff lock` passes (the one locked file is unchanged).
-- Hand-off views. The OpenROAD step of `make views` ran on run 008's final database and wrote the
-  LEF abstract (225.612 x 174.15 um), the functional SDC and timing models at SS and FF, each
-  corner in a session of its own. Their core_clk tree paths span 268.6 to 385.1 ps at SS and 192.7
-  to 281.9 ps at FF, derates included. The target's copy steps (GDS, netlist, SPEF) did not run,
-  and the views describe a layout whose timing is still open.
+- Hand-off views: `make views` builds them from the ECO variant and `views/` holds run 008's
+  abstract and timing models until the closure run's views are committed (listed as pending).
 
 The block is flat, so there is no flat-timing-across-levels script.
 
