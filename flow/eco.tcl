@@ -392,8 +392,10 @@ dict for {name net} $reroute {
 # Twice the minimum width on M6 and M7 is an even multiple of it, which M6.W.3 and
 # M7.W.3 forbid (32 markers in run 009's sampled windows). The rule keeps its double
 # spacing. Reconnecting a pin of each trunk net makes the global router take it again.
+# This step is off unless QRD_ECO_REROUTE_TRUNK is 1: with it, run 009's ECO route
+# reached 942,231 violations by 30% of its first pass, and the cause is not known.
 set trunk_rule [$block findNonDefaultRule clock_trunk]
-if { $trunk_rule ne "NULL" } {
+if { $trunk_rule ne "NULL" && [env_var_equals QRD_ECO_REROUTE_TRUNK 1] } {
   foreach layer_name {M6 M7} {
     set layer [[ord::get_db_tech] findLayer $layer_name]
     set layer_rule [$trunk_rule getLayerRule $layer]

@@ -106,3 +106,69 @@ many violations as before, so relieving the channel did not set the router's tim
 first pass's violations lie was not measured, because the router writes its report only every
 fifth pass. Detailed routing still takes most of a session, which leaves too little room
 for an ECO round and the sign-off run after it.
+
+Sign-off before the ECO
+-----------------------
+
+The whole sign-off command ran on the routed database of the base variant, the same command as
+run 008 (35 min on 8 cores), with the locked limits beside the checkout:
+
+.. code-block:: text
+
+   SIGNOFF FAIL orinoco_qrd (not signed off): 24 passed; failed: clocks; open: drc, slack, electrical
+   OPEN  slack   fail hold/func/FF: -0.008087 ns (at least 0), scan_in[4] to
+                 u_factor.u_inv_sqrt.square_carry_s4[11]$_DFF_P_/SI; 2 of 22505 endpoints miss
+   OPEN  electrical  fail slew/func/SS: 67 pins over; worst u_stream_in.beat_last$_DFF_P_/SE 0.3927 ns
+   FAIL  clocks  fail slew/func/TT: 89.35 ps (at most 60), u_gram_buf.write_pointer[6]$_SDFF_PP0_/CLK
+   OPEN  drc     fail rule/M6.W.3: 30 of 'M6 vertical width may not be an even integer multiple
+                 of its minimum width'; fail rule/M7.W.3: 2 of the same on M7
+
+==========================  ======================  ======================
+Figure                      Run 008                 Run 009, before ECO
+==========================  ======================  ======================
+setup at SS                 -61.2 ps, 55 endpoints  +14.2 ps
+hold at FF                  -23.2 ps, 357           -8.1 ps, 2
+hold at SS                  -17.4 ps, 2             -6.9 ps, 1
+slew over 0.32 ns at SS     9 pins, 0.327 ns        67 pins, 0.393 ns
+unbuffered ports            12                      0
+DRC markers judged          88 (M6.W.2)             32 (M6.W.3, M7.W.3)
+static IR drop              2.0%                    2.14%
+power at TT, workload       73.2 mW                 73.4 mW
+die                         39,290 um2              38,930 um2
+==========================  ======================  ======================
+
+The three classes that remained each had a single cause, found in the reports:
+
+* Slew. Both nets are scan enables behind a placement buffer, one BUFx10 with 81 loads over a box
+  of 18 x 51 um. The flow's extraction gave every via zero resistance, because the platform's LEF
+  has none, while sign-off sets the platform's values before it extracts. The flow's final report
+  and ECO now set them too (``flow/via_resistance.tcl``).
+* Clock slew. One register was placed 88 um from the leaf buffer that the tree builder gave it.
+* DRC. ``create_ndr -width {M6:M7 *2}`` made the trunk's wires exactly twice the minimum width,
+  which M6.W.3 and M7.W.3 forbid. Sign-off's routing check held those nets to the LEF's spacing,
+  not to the rule's.
+
+The own checks on the base variant's parasitics (without via resistance) gave:
+
+.. code-block:: text
+
+   FOURSTATE PASS
+   SCAN PASS (9 chains, 10422 flops)
+     utilization 55.8% (standard cells and SRAMs), placed 56.1% (with taps)
+     unannotated drivers: 939 without loads, 0 with loads
+     ok    insertion 318.1 ps (at most 350)
+     MISS  skew 103.6 ps (at most 80)
+   CLOCKS SS FAIL
+     ok    insertion 219.9 ps (at most 350)
+     ok    skew 60.1 ps (at most 80)
+   CLOCKS FF PASS
+   SLVT PASS (3.1% of cells, at most 28.0%)
+   RF SLACK FAIL
+
+The SRAM clock pins arrive at 214.6 to 250.2 ps at SS against a register mean of 287.9 ps. The
+tree aimed them 45 ps ahead of the registers with clock wires estimated on M5, but their branch
+(``core_clk_srams``) took the trunk's rule and was routed on M6 and M7, which is faster, so they
+came out about 70 ps ahead and the skew over all clock pins missed. The register file check found
+no address path for either write port, because it still looked for the stage registers that the
+RTL change moved behind registered selects. Every data path of every port, and the read ports,
+met setup and hold at SS and FF with at least 25 ps.
