@@ -172,3 +172,21 @@ came out about 70 ps ahead and the skew over all clock pins missed. The register
 no address path for either write port, because it still looked for the stage registers that the
 RTL change moved behind registered selects. Every data path of every port, and the read ports,
 met setup and hold at SS and FF with at least 25 ps.
+
+The register file check was then rewritten to time each write port's address in two steps, from
+the stage registers to the registered selects and from the selects to the words, with the data
+picks as a class of their own. On the same database and parasitics it passes at SS and FF, with
+write port 0's worst setup at +168.7 ps where run 008 missed by 61.2 ps (``runs/009/rf_slack.txt``,
+written by ``scripts/check_rf_slack.tcl``):
+
+==================  ========  =======  ========  =======
+Port                SS setup  SS hold  FF setup  FF hold
+==================  ========  =======  ========  =======
+read 0 to 3         387.6     97.6     618.4     46.4
+write 0             168.7     156.8    488.3     69.2
+write 1             246.6     122.4    564.1     60.4
+pivot-state read    567.4     65.6     727.9     25.2
+pivot-state write   124.8     87.1     484.9     33.3
+==================  ========  =======  ========  =======
+
+The read row gives the worst of the four ports.
