@@ -99,3 +99,12 @@ unless a record says otherwise. A dash means the stage was not reached. Run 007'
      - 0 after 11 extra iterations
      - 0 router violations; 88 DRC markers (M6.W.2) in 83 of 414 windows
      - 93,502 cells, 12,514 um2; 56.9% utilization
+   * - 009 closure pass
+     - ``281c980``
+     - sign-off run on the routed GDS before its ECO
+     - +14.2 (func, SS, sign-off)
+     - 0
+     - -8.1 (FF), -6.9 (SS)
+     - 0 after 4 extra iterations
+     - 0 router violations; 32 DRC markers (M6.W.3, M7.W.3) in 83 of 414 windows
+     - 84,694 cells, 11,896 um2; 56.1% utilization

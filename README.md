@@ -15,9 +15,12 @@ that database next (`runs/009-closure-pass.rst`).
 
 ![Routed layout](runs/layout.png)
 
-*Routed layout of run 008 (`runs/008-routed-pass.rst`), M2 to M9 drawn from the final GDS, north
-up. The three SRAM areas are the dark blocks: the Gram buffer in two columns in the northwest and
-the R buffer in the northeast. The M8 and M9 mesh covers the whole die.*
+*Run 009's routed database before its ECO (`runs/009-closure-pass.rst`), drawn by `make
+layout-picture`, north up. Cells are coloured by unit, the six SRAMs are the outlined blocks (the
+Gram buffer in two columns in the northwest, the R buffer in the northeast, every bank with its
+pins facing east), white lines are the clock trunk from `core_clk` in the southwest corner and its
+branches, and the pins are drawn on their edges. Hold buffers are grey and the clock tree's cells
+white.*
 
 ## Targets and results
 
