@@ -48,7 +48,7 @@ picture: place
 # routed layout picture for the README, cells coloured by unit
 LAYOUT_PICTURE ?= runs/layout.png
 
-layout-picture: $(if $(filter $(FLOW_ECO),$(VIEWS_RESULTS)),eco)
+layout-picture: $(if $(filter $(SIGNOFF_RESULTS),$(VIEWS_RESULTS)),$(if $(filter eco,$(SIGNOFF_VARIANT)),eco,final))
 	QRD_ODB=$(VIEWS_RESULTS)/6_final.odb QRD_BOXES=build/layout_boxes.txt \
 	openroad -no_init -no_splash -exit -threads 1 scripts/layout_picture.tcl
 	klayout -zz -r scripts/layout_picture.py -rd boxes=build/layout_boxes.txt -rd out=$(LAYOUT_PICTURE)

@@ -81,14 +81,19 @@ eco: final
 	cp $(FLOW_ECO)/6_1_fill.sdc $(FLOW_ECO)/6_final.sdc
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=6_0_eco_report
 
-# The configuration takes the work folder from its variable flow and reads the eco
-# variant. The project's own checks run after the sign-off command, whatever its
-# verdict, and the target fails if either failed. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
-signoff: eco views
+# The configuration takes the work folder from its variable flow and the variant
+# from SIGNOFF_VARIANT. It is base until the ECO stage routes to the end: in run 009
+# its detailed route reached 942,906 violations by 30% of the first pass, twice.
+# SIGNOFF_VARIANT=eco runs the ECO stage first and signs off its variant. The
+# project's own checks run after the sign-off command, whatever its verdict, and the
+# target fails if either failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_VARIANT ?= base
+SIGNOFF_RESULTS  = $(FLOW_WORK)/results/asap7/orinoco_qrd/$(SIGNOFF_VARIANT)
+
+signoff: $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,final) views
 	signoff validate $(FLOW_SIGNOFF)
 	@status=0; \
-	signoff run $(FLOW_SIGNOFF) -D flow=$(FLOW_WORK) -j $(FLOW_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(FLOW_SIGNOFF) -D flow=$(FLOW_WORK) -D variant=$(SIGNOFF_VARIANT) -j $(FLOW_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: the sign-off command or an own check failed"; fi; \
 	exit $$status
@@ -99,13 +104,14 @@ clean-flow:
 check-early: early
 
 # Hand-off views
-# The views come from the eco variant. VIEWS_RESULTS may name another results folder
-# (the base variant, or a copy of a run), and then the flow is not run first. check-views reads every view back.
-VIEWS_RESULTS ?= $(FLOW_ECO)
+# The views come from the variant signed off. VIEWS_RESULTS may name another results
+# folder (a copy of a run), and then the flow is not run first. check-views reads
+# every view back.
+VIEWS_RESULTS ?= $(SIGNOFF_RESULTS)
 FLOW_VIEWS    ?= $(CURDIR)/build/views
 VIEWS_THREADS ?= 2
 
-views: $(if $(filter $(FLOW_ECO),$(VIEWS_RESULTS)),eco)
+views: $(if $(filter $(SIGNOFF_RESULTS),$(VIEWS_RESULTS)),$(if $(filter eco,$(SIGNOFF_VARIANT)),eco,final))
 	mkdir -p $(FLOW_VIEWS)
 	cp $(VIEWS_RESULTS)/6_final.gds $(FLOW_VIEWS)/orinoco_qrd.gds
 	cp $(VIEWS_RESULTS)/6_final.v $(FLOW_VIEWS)/orinoco_qrd.v

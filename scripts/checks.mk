@@ -1,10 +1,10 @@
 # Project checks beside the sign-off command
 
-# Inputs, by default the eco variant's results in FLOW_WORK
+# Inputs, by default the results of the variant signed off
 CHECK_BUILD   ?= $(CURDIR)/build/checks
-CHECK_ODB     ?= $(FLOW_ECO)/6_final.odb
+CHECK_ODB     ?= $(SIGNOFF_RESULTS)/6_final.odb
 CHECK_CTS_ODB ?= $(CHECK_ODB)
-CHECK_SPEF    ?= $(FLOW_ECO)/6_final.spef
+CHECK_SPEF    ?= $(SIGNOFF_RESULTS)/6_final.spef
 CHECK_CHAINS  ?= $(FLOW_REPORTS)/scan_chains.rpt
 CHECK_THREADS ?= 2
 CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)

@@ -131,10 +131,11 @@ turn. The global placement stage alone takes 12 to 14 minutes of it. Other targe
 testbench with all its runs and `test=counter_stop`, about 2 minutes with its build),
 `make bench-counters` (that run alone), `make place`,
 `make check-floorplan`, `make picture`, `make vectors` (regenerates `tests/cases/` from the model),
-`make cts`, `make route`, `make final`, `make eco` (the timing ECO on the routed database, which
-writes the variant `eco` that sign-off reads) and `make signoff` (the later stages, the whole
-sign-off run and then the project's own checks: 5 hours on 8 threads in run 008, 3 of them in
-detailed routing), `make check-own` (the project's own
+`make cts`, `make route`, `make final`, `make signoff` (the later stages, the whole sign-off run
+and then the project's own checks: about 4.5 hours on 8 threads in run 009, 2.5 of them in detailed
+routing), `make eco` (the timing ECO on the routed database, which writes the variant `eco`; its
+detailed route reached 942,906 violations by 30% of its first pass in both of run 009's attempts,
+so `make signoff` signs off the base variant unless `SIGNOFF_VARIANT=eco` is given), `make check-own` (the project's own
 checks beside the sign-off command: four-state simulation, scan shift, clock insertion and skew,
 SLVT share and the register file's per-port slack), `make views` (the hand-off views) and
 `make layout-picture`.
