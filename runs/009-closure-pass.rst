@@ -190,3 +190,54 @@ pivot-state write   124.8     87.1     484.9     33.3
 ==================  ========  =======  ========  =======
 
 The read row gives the worst of the four ports.
+
+ECO stage
+---------
+
+The ECO stage ran on the base variant's routed database from a second checkout at the later
+commits, which share the run's work folder. Its own extraction, with the vias given the
+platform's resistance, read the same timing as sign-off:
+
+.. code-block:: text
+
+   eco: before func  setup SS  WNS     14.2 ps  TNS     0.000 ns      0 endpoints
+   eco: before func  hold  SS  WNS     -7.0 ps  TNS    -0.007 ns      1 endpoints
+   eco: before func  hold  FF  WNS     -8.1 ps  TNS    -0.010 ns      2 endpoints
+   eco: 2 nets over the slew limit: net9971 net9996
+   eco: split net9971, 41 of 81 loads behind eco_slew_buffer_0
+   eco: split net9996, 34 of 68 loads behind eco_slew_buffer_1
+   eco: clock buffer eco_clock_buffer_0 for u_gram_buf.write_pointer\[6\]$_SDFF_PP0_, 87.9 um
+   eco: 0 cells sized, 50 added, 0 removed, 0 moved
+   eco: 100 nets to route again
+
+Each changed cell took stored access points from an unchanged twin, so no pin access ran. The
+detailed route of the 100 nets then failed:
+
+.. code-block:: text
+
+   Completing 10% with 0 violations.
+   Completing 20% with 0 violations.
+   Completing 30% with 942906 violations.
+   Completing 50% with 942906 violations.
+
+An earlier attempt, which also routed the trunk again at the layers' own width, reached 942,231
+at the same point. The violations appear in one band of the router's tiles and then stay
+constant, so they come from one place, but the router writes its report only at the end of a
+pass and the place was not found before the session ended. The trunk reroute is now off by
+default, and ``make signoff`` signs off the base variant until the stage routes to the end
+(``SIGNOFF_VARIANT=eco`` runs it). Three earlier starts were stopped by hand, each to add a fix
+found in the reports: the via resistance, the split of slew nets (the repair's global-route
+estimates found one slew violation where extraction found 67) and the clock buffer; a fourth
+stopped at its write, because the clock buffer step reused the name of the output path.
+
+What was not run or not checked
+-------------------------------
+
+* No sign-off of an ECO variant, so hold, slew, clock slew and the trunk's DRC stay open at the
+  figures above.
+* DRC with other window seeds on the final GDS.
+* The SRAM clock advance's effect on the routed skew was not foreseen. The next run must either
+  estimate the SRAM branch on M6 and M7 in the tree stage or take the branch off the trunk's rule.
+* The own checks before the ECO read the base variant's SPEF, whose vias had no resistance. The
+  sign-off's figures above have them.
+* The trunk's new rule (double spacing at the layers' own width) has not been routed.

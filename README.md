@@ -10,8 +10,8 @@ with no router violation, in 3.4 hours to the end of detailed routing, and ran t
 command on that database before its timing ECO: SIGNOFF FAIL, with 24 checks passed, setup met at
 SS, FF and TT, and four checks open or failed on small counts. Hold missed by 8.1 ps on two scan
 paths, slew by 0.073 ns on 67 pins of two scan-enable nets, clock slew on one register, and DRC on
-32 markers of the clock trunk's double-width wires. The ECO stage that answers each of them ran on
-that database next (`runs/009-closure-pass.rst`).
+32 markers of the clock trunk's double-width wires. The ECO stage that answers each of them then ran
+on that database, but its detailed route did not converge (`runs/009-closure-pass.rst`).
 
 ![Routed layout](runs/layout.png)
 
@@ -79,6 +79,11 @@ routing, gate-level simulation, IR drop and mutant checks, and setup at every co
 scan shift, four-state and SLVT checks passed, as did insertion delay at SS and FF and skew at FF.
 
 Open (`signoff/pending` lists each with its figure):
+
+- The ECO stage (`make eco`) does not route to the end. On run 009 it found and repaired every
+  open class below (50 cells added, 100 nets), but its detailed route reached 942,906 violations
+  by 30% of its first pass, twice, and the cause was not found. `make signoff` therefore signs off
+  the base variant, and the classes below stay open at the base figures.
 
 - Hold: -8.1 ps at FF and -6.9 ps at SS on one or two paths from `scan_in[4]` to a register of
   the inverse root, before the ECO.
