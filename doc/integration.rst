@@ -8,10 +8,11 @@ Register ring).
 
 .. note::
 
-   Every figure below comes from run 008, the routed pass recorded in the run table, and will be
-   refreshed from the closure run. The closure run has a smaller die (224.586 x 173.34 um) and a
-   timing ECO, so outline, pin positions, strap positions and delays all change. Run 008 is not
-   signed off, because it misses setup by 61.2 ps at SS and hold by 23.2 ps at FF.
+   The abstract and timing models under ``views/`` are built from run 009's routed database
+   before its ECO (die 224.586 x 173.34 um, core_clk latency 193.9 to 326.2 ps at SS and 148.5
+   to 226.3 ps at FF in the models). The figures below are still run 008's and will be refreshed
+   from the closure run. Neither run is signed off: run 009 misses hold by 8.1 ps at FF on two
+   scan paths, slew on two scan-enable nets and DRC on the clock trunk (``runs/009-closure-pass.rst``).
 
 Views
 -----
