@@ -114,8 +114,10 @@ Open (`signoff/pending` lists each with its figure):
 - In the four-state simulation (`make check-4state`) the counter snapshot handshake stays unknown,
   because its registers have no reset by design. No control output is unknown, but the counters
   read 0 there.
-- Hand-off views: `make views` builds them from the ECO variant and `views/` holds run 008's
-  abstract and timing models until the closure run's views are committed (listed as pending).
+- Hand-off views: `make views` builds them from the variant signed off. `views/` holds the
+  abstract and timing models of run 009's base variant, which pass `make check-views` and
+  sign-off's rebuilt check. The integration notes still quote run 008's figures, and release 1.0
+  is not made.
 
 The block is flat, so there is no flat-timing-across-levels script.
 
