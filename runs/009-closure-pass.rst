@@ -219,11 +219,12 @@ detailed route of the 100 nets then failed:
    Completing 20% with 0 violations.
    Completing 30% with 942906 violations.
    Completing 50% with 942906 violations.
+   Completing 60% with 1512375 violations.
 
 An earlier attempt, which also routed the trunk again at the layers' own width, reached 942,231
-at the same point. The violations appear in one band of the router's tiles and then stay
-constant, so they come from one place, but the router writes its report only at the end of a
-pass and the place was not found before the session ended. The trunk reroute is now off by
+at the same point. The violations appear in two bands of the router's tiles, at 30% and 60%
+of the pass, and stay constant between them, but the router writes its report only at the end of
+a pass and their place was not found before the session ended. The trunk reroute is now off by
 default, and ``make signoff`` signs off the base variant until the stage routes to the end
 (``SIGNOFF_VARIANT=eco`` runs it). Three earlier starts were stopped by hand, each to add a fix
 found in the reports: the via resistance, the split of slew nets (the repair's global-route
