@@ -103,11 +103,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL      = $(QRD_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL     = $(QRD_FLOW_DIR)/post_cts.tcl
 export CTS_BUF_LIST     = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-# The SRAM groups are aimed 45 ps ahead of the latest register group at SS. Their
-# inputs had 182 ps of setup slack or more, but at 60 ps an SRAM too early to be
-# delayed took the skew over all clock pins to 90 ps at SS, past the 80 ps that
-# check_clocks.tcl allows.
-export QRD_SRAM_CLOCK_ADVANCE = 45
+# The SRAM groups are aimed 15 ps ahead of the latest register group at SS, as
+# post_cts.tcl estimates it from the placement. Their inputs had 182 ps of setup
+# slack or more, but at 60 ps an SRAM too early to be delayed took the skew over all
+# clock pins to 90 ps at SS, past the 80 ps that check_clocks.tcl allows. With 45 ps
+# and the branch buffers beside the SRAM pins, run 009's placement gave SRAM pins at
+# 257.6 to 271.4 ps with global-route parasitics, registers at 292.6 to 349.7 ps:
+# 92 ps of skew, of which the registers alone make 57. Aimed 30 ps later, the SRAMs
+# fall within the registers' spread.
+export QRD_SRAM_CLOCK_ADVANCE = 15
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(QRD_FLOW_DIR)/pre_final.tcl

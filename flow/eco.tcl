@@ -392,8 +392,9 @@ dict for {name net} $reroute {
 # Twice the minimum width on M6 and M7 is an even multiple of it, which M6.W.3 and
 # M7.W.3 forbid (32 markers in run 009's sampled windows). The rule keeps its double
 # spacing. Reconnecting a pin of each trunk net makes the global router take it again.
-# This step is off unless QRD_ECO_REROUTE_TRUNK is 1: with it, run 009's ECO route
-# reached 942,231 violations by 30% of its first pass, and the cause is not known.
+# This step is off unless QRD_ECO_REROUTE_TRUNK is 1. It is needed only on a database
+# routed with the older double-width rule, and was tried on run 009's only before the
+# guides of unchanged nets were cleared (below), when every ECO route failed.
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 if { $trunk_rule ne "NULL" && [env_var_equals QRD_ECO_REROUTE_TRUNK 1] } {
   foreach layer_name {M6 M7} {
@@ -635,9 +636,25 @@ puts "eco: [expr { [llength $stand_ins] / 2 }] cells stand in another master, $r
 
 # Route the changed nets globally
 # Congestion is allowed, because the incremental global route of run 008's database
-# ended with GRT-0116, and the detailed router takes only the changed nets' guides.
+# ended with GRT-0116, and the detailed router routes only the nets that keep guides.
 log_cmd global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Keep guides only on the nets to route
+# The database keeps every net's guides from the flow's global route, and the
+# detailed router routes each net that has guides. With them, track assignment on
+# run 009's ECO database took every net of the block; with the guides of unchanged
+# nets cleared, it took 952 wires. (That ECO route still reached 942,920 violations
+# by 30% of its first pass, as before; the unchanged base database, with one net
+# to route, had 228 there.)
+set cleared 0
+foreach net [$block getNets] {
+  if { ![dict exists $reroute [$net getName]] && [llength [$net getGuides]] > 0 } {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "eco: guides cleared on $cleared unchanged nets"
 
 # Write the repaired database
 log_cmd write_db $output

@@ -14,6 +14,68 @@ read_sdc $::env(QRD_SDC_FILE)
 # rest. Shift mode times it against the ring period too.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 
+# Move stray sinks to a leaf
+# The tree builder can leave a register on a branch net that drives leaf buffers,
+# far from that net's driver: in run 009, u_gram_buf.write_pointer[6] stood 88 um
+# from clkbuf_6_21__f_core_clk_registers and its clock slew reached 89 ps at TT
+# against 60. A sink more than 15 um from its driver, on a net that also drives
+# buffers, moves to the output of the nearest of those buffers when that one is
+# nearer. Buffers and clock gates stay where they are.
+proc point_distance { a b } {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr { abs($ax - $bx) + abs($ay - $by) }]
+}
+set moved_sinks 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver ""
+  set siblings {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] } {
+      set driver $inst
+    } elseif { [$iterm isInputSignal] && ![string match clkload* [$inst getName]] } {
+      set master [[$inst getMaster] getName]
+      if { [string match BUF* $master] } {
+        lappend siblings $inst
+      } elseif { ![regexp {^(INV|HB|ICG)} $master] } {
+        lappend sinks $iterm
+      }
+    }
+  }
+  if { $driver eq "" || [llength $siblings] == 0 } {
+    continue
+  }
+  foreach iterm $sinks {
+    set point [[$iterm getInst] getLocation]
+    set best_distance [point_distance $point [$driver getLocation]]
+    if { $best_distance <= 15 * $dbu } {
+      continue
+    }
+    set best ""
+    foreach sibling $siblings {
+      set distance [point_distance $point [$sibling getLocation]]
+      if { $distance < $best_distance } {
+        set best $sibling
+        set best_distance $distance
+      }
+    }
+    if { $best ne "" } {
+      set target [[$best findITerm Y] getNet]
+      puts [format "post_cts: %s moves from %s to %s, %.1f um from its driver" \
+        [[$iterm getInst] getName] [$net getName] [$target getName] [expr { $best_distance / double($dbu) }]]
+      $iterm disconnect
+      $iterm connect $target
+      incr moved_sinks
+    }
+  }
+}
+puts "post_cts: $moved_sinks stray sinks moved to a leaf"
+
 estimate_parasitics -placement
 
 # Collect the clock pins below a tree net

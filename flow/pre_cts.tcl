@@ -403,21 +403,106 @@ puts "pre_cts: clock gates' tree of $index cluster buffers on $root_index roots 
 # the register tree, the SRAMs arrived 30 to 70 ps after the registers, so each gets
 # a BUFx16f beside its pin, all driven from a root buffer at the trunk's end, and
 # post_cts.tcl balances each as a group of its own.
+# The clock pin sits at the top corner of the SRAM's pin edge. The buffer goes out of
+# the macro sideways, past the pin edge, at the pin's height. Pushed below the macro,
+# as add_buffer does for other buffers, a branch buffer of an upper SRAM ended below
+# the SRAM under it, 50 um from its pin (run 009): that last net took 46 to 103 ps of
+# the branch at SS, and the SRAM pins spread over 36 ps against 16 estimated.
+# A point inside a macro or its 4 um margin moves out past the nearer of its west and
+# east edges.
+proc clear_sideways { block x y } {
+  set halo [expr { 4 * [$block getDbUnitsPerMicron] }]
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { $x > [$box xMin] - $halo && $x < [$box xMax] + $halo &&
+         $y > [$box yMin] - $halo && $y < [$box yMax] + $halo } {
+      if { $x - [$box xMin] < [$box xMax] - $x } {
+        set x [expr { [$box xMin] - $halo }]
+      } else {
+        set x [expr { [$box xMax] + $halo }]
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+proc beside_sram_pin { block pin } {
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[$pin getInst] getBBox]
+  lassign [$pin getAvgXY] found x y
+  set gap [expr { 3 * $dbu }]
+  if { $x - [$box xMin] < [$box xMax] - $x } {
+    set x [expr { [$box xMin] - $gap - 2 * $dbu }]
+  } else {
+    set x [expr { [$box xMax] + $gap }]
+  }
+  set core [$block getCoreArea]
+  set x [expr { max([$core xMin], min($x, [$core xMax] - 2 * $dbu)) }]
+  set y [expr { max([$core yMin], min($y, [$core yMax] - $dbu)) }]
+  return [list $x $y]
+}
+# The branch buffers stand beside the pins, up to 100 um from the trunk's end, and
+# one net to all six left 168 to 204 ps of slew at their inputs at TT with global-
+# route parasitics (limit 60). The branch is therefore a small tree: the root at the
+# trunk's end drives a buffer for each side of the trunk, each side buffer drives a
+# buffer for each column of SRAMs on its side, and each column buffer drives the
+# branch buffers of its column. Its nets are named core_clk_srams*, and
+# flow/pre_global_route.tcl routes them with the trunk.
 set srams_net [odb::dbNet_create $block core_clk_srams]
 $srams_net setSigType CLOCK
 add_buffer $block core_clk_srams $root_master [expr { $center_x + $offset }] \
   [expr { $center_y + $offset }] $input $srams_net
 set sram_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-set index 0
+set columns {}
 foreach pin $sram_pins {
-  set net [odb::dbNet_create $block core_clk_sram_$index]
-  $net setSigType CLOCK
-  lassign [$pin getAvgXY] found x y
-  add_buffer $block core_clk_sram_$index $sram_master $x $y $srams_net $net
-  $pin connect $net
-  incr index
+  lassign [beside_sram_pin $block $pin] x y
+  dict lappend columns [expr { int(round($x / double($dbu))) }] [list $pin $x $y]
 }
-puts "pre_cts: $index SRAM clock pins on core_clk_srams"
+set sides {}
+dict for {column members} $columns {
+  dict lappend sides [expr { $column * $dbu < $center_x ? "west" : "east" }] $column
+}
+set index 0
+dict for {side side_columns} $sides {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach column $side_columns {
+    foreach member [dict get $columns $column] {
+      lassign $member pin x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+      incr count
+    }
+  }
+  set side_net [odb::dbNet_create $block core_clk_srams_$side]
+  $side_net setSigType CLOCK
+  lassign [clear_sideways $block [expr { $sum_x / $count }] [expr { ($center_y + $sum_y / $count) / 2 }]] x y
+  add_buffer $block core_clk_srams_$side $trunk_master $x $y $srams_net $side_net 0
+  foreach column $side_columns {
+    set members [dict get $columns $column]
+    set sum_y 0
+    foreach member $members {
+      set sum_y [expr { $sum_y + [lindex $member 2] }]
+    }
+    set column_net [odb::dbNet_create $block core_clk_srams_column_$column]
+    $column_net setSigType CLOCK
+    add_buffer $block core_clk_srams_column_$column $trunk_master [expr { $column * $dbu }] \
+      [expr { $sum_y / [llength $members] }] $side_net $column_net 0
+    foreach member $members {
+      lassign $member pin x y
+      set net [odb::dbNet_create $block core_clk_sram_$index]
+      $net setSigType CLOCK
+      add_buffer $block core_clk_sram_$index $sram_master $x $y $column_net $net 0
+      $pin connect $net
+      incr index
+    }
+  }
+}
+puts "pre_cts: $index SRAM clock pins on core_clk_srams, in [dict size $columns] columns on [dict size $sides] sides"
 
 # Give the tree builder the nets below the trunk
 # With a list of nets the trunk stays as built. Every net behind a clock gate is

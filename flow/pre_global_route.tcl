@@ -25,7 +25,7 @@ foreach {layer adjust} $qrd_adjust {
 if { [info exists ::env(QRD_ECO_BASE)] } {
   return
 }
-set qrd_trunk_patterns {core_clk core_clk_trunk_* core_clk_gates_* core_clk_srams}
+set qrd_trunk_patterns {core_clk core_clk_trunk_* core_clk_gates_* core_clk_srams core_clk_srams_*}
 # Twice the minimum width would be an even multiple of it, which M6.W.3 and M7.W.3
 # forbid, so the rule doubles the spacing alone.
 create_ndr -name clock_trunk -spacing {M6:M7 *2}
