@@ -447,10 +447,12 @@ proc beside_sram_pin { block pin } {
 # The branch buffers stand beside the pins, up to 100 um from the trunk's end, and
 # one net to all six left 168 to 204 ps of slew at their inputs at TT with global-
 # route parasitics (limit 60). The branch is therefore a small tree: the root at the
-# trunk's end drives a buffer for each side of the trunk, each side buffer drives a
-# buffer for each column of SRAMs on its side, and each column buffer drives the
-# branch buffers of its column. Its nets are named core_clk_srams*, and
-# flow/pre_global_route.tcl routes them with the trunk.
+# trunk's end drives a buffer for each side of the trunk, halfway to that side's
+# SRAMs, each side buffer drives a buffer for each column of SRAMs on its side, and
+# each column buffer drives the branch buffers of its column. (With the side buffers
+# at their columns, the root's net reached 113 ps of slew at TT on the placement's
+# estimate.) Its nets are named core_clk_srams*, and flow/pre_global_route.tcl
+# routes them with the trunk.
 set srams_net [odb::dbNet_create $block core_clk_srams]
 $srams_net setSigType CLOCK
 add_buffer $block core_clk_srams $root_master [expr { $center_x + $offset }] \
@@ -480,7 +482,8 @@ dict for {side side_columns} $sides {
   }
   set side_net [odb::dbNet_create $block core_clk_srams_$side]
   $side_net setSigType CLOCK
-  lassign [clear_sideways $block [expr { $sum_x / $count }] [expr { ($center_y + $sum_y / $count) / 2 }]] x y
+  lassign [clear_sideways $block [expr { ($center_x + $sum_x / $count) / 2 }] \
+    [expr { ($center_y + $sum_y / $count) / 2 }]] x y
   add_buffer $block core_clk_srams_$side $trunk_master $x $y $srams_net $side_net 0
   foreach column $side_columns {
     set members [dict get $columns $column]
