@@ -13,8 +13,7 @@ foreach path [list $eco_odb $input_sdc] {
   }
 }
 set output $::env(RESULTS_DIR)/6_0_eco.odb
-file delete -force $output $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill.sdc \
-  $::env(OBJECTS_DIR)/6_eco_before.spef
+file delete -force $output $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill.sdc
 set start_time [clock seconds]
 puts "eco: $eco_odb"
 

@@ -28,13 +28,12 @@ proc annotate_parasitics {} {
     log_cmd read_spef -corner fast $::env(QRD_ECO_SPEF_FAST)
     return
   }
+  # The parasitics come from flow/eco_extract.tcl's own session, because an
+  # extraction here would change the wires that the ECO's detailed route reads.
   if { $eco_stage eq "before" } {
     set eco_spef $::env(OBJECTS_DIR)/6_eco_before.spef
     if { ![file isfile $eco_spef] } {
-      source $::env(QRD_FLOW_DIR)/via_resistance.tcl
-      define_process_corner -ext_model_index 0 X
-      log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-      log_cmd write_spef $eco_spef
+      error "eco: no parasitics $eco_spef; flow/eco_extract.tcl writes them"
     }
   }
   log_cmd read_spef -corner slow $eco_spef

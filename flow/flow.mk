@@ -74,6 +74,7 @@ ORFS_ECO = QRD_ECO_BASE=$(FLOW_RESULTS) QRD_ECO_ROUTE_THREADS=$(ECO_ROUTE_THREAD
 
 eco: final
 	rm -f $(FLOW_ECO)/6_0_eco.odb $(FLOW_ECO)/6_1_fill.odb $(FLOW_ECO)/6_1_fill.sdc
+	$(if $(QRD_ECO_SPEF_SLOW),,$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract)
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
 	test -f $(FLOW_ECO)/6_1_fill.odb
@@ -83,7 +84,9 @@ eco: final
 
 # The configuration takes the work folder from its variable flow and the variant
 # from SIGNOFF_VARIANT. It is base until the ECO stage routes to the end: in run 009
-# its detailed route reached 942,906 violations by 30% of the first pass, twice.
+# its detailed route reached 942,906 violations by 30% of the first pass, twice,
+# because the repair session had extracted parasitics into the database it routed
+# (flow/eco_extract.tcl now extracts in a session of its own).
 # SIGNOFF_VARIANT=eco runs the ECO stage first and signs off its variant. The
 # project's own checks run after the sign-off command, whatever its verdict, and the
 # target fails if either failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
