@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/orinoco_qrd.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci ci-sources ci-flow picture layout-picture model-test vectors vectors-check unit bench bench-counters check-rtl check-early signoff clean
+.PHONY: all ci ci-sources ci-flow picture layout-picture model-test vectors vectors-check unit bench bench-counters check-rtl test-eco-check check-early signoff clean
 
 all: bench
 
@@ -33,6 +33,10 @@ bench-counters:
 	bash tb/run_bench.sh +test=counter_stop
 
 # sign-off checks that need only the sources
+# The ECO stage's filter of router check reports (QRD_EXPECT_FAIL=1 fails)
+test-eco-check:
+	tclsh scripts/test_eco_check.tcl
+
 check-rtl:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/rtl
 
@@ -63,6 +67,7 @@ ci:
 
 ci-sources:
 	$(MAKE) --no-print-directory model-test
+	$(MAKE) --no-print-directory test-eco-check
 	$(MAKE) --no-print-directory unit
 	$(MAKE) --no-print-directory bench-counters
 	$(MAKE) --no-print-directory SIGNOFF_CORES=$(CI_SOURCE_CORES) check-rtl

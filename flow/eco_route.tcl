@@ -15,13 +15,27 @@ set start_time [clock seconds]
 log_cmd read_db $input
 
 # Route the nets without wires
-# The router reads the access points stored in the database, and leaves every net
-# that has a wire as it is. Its first pass still visits the whole die, so its time
-# and memory grow with the block and not with the count of changed nets. On run
-# 008's database it took 6 minutes for each tenth of the die on 4 threads, and its
-# memory passed 20 GB.
+# The router reads the access points stored in the database, and routes only the
+# nets that keep guides (flow/eco.tcl clears the others'). Its first pass still
+# visits the whole die, so its time and memory grow with the block and not with the
+# count of changed nets: 45 minutes and 29 GB on run 009's database on 8 threads.
+# Each later pass also visits every window where the router's own check, reading
+# the routed database back, finds a violation. It finds them in the unchanged
+# database too (64 in a 40 x 40 um window of run 009's, right after its detailed
+# route ended with none, mostly end-of-line keep-out and spacing inside one net,
+# none of which sign-off's drc reports), so a later pass takes about as long as the
+# first and does not converge. The stage therefore runs QRD_ECO_ROUTE_ITERATIONS
+# passes, one unless set, and judges the changed nets alone below.
 set threads [expr { [env_var_exists_and_non_empty QRD_ECO_ROUTE_THREADS] ? $::env(QRD_ECO_ROUTE_THREADS) : $::env(NUM_CORES) }]
+set iterations [expr { [env_var_exists_and_non_empty QRD_ECO_ROUTE_ITERATIONS] ? $::env(QRD_ECO_ROUTE_ITERATIONS) : 1 }]
 set_thread_count $threads
+set changed_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if { [llength [$net getGuides]] > 0 } {
+    dict set changed_nets [$net getName] 1
+  }
+}
+puts "eco: [dict size $changed_nets] nets to route"
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
 append_env_var arguments OR_SEED -or_seed 1
@@ -29,31 +43,53 @@ append_env_var arguments OR_K -or_k 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 file delete -force $::env(REPORTS_DIR)/6_eco_drc.rpt
-log_cmd detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$arguments
+log_cmd detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $iterations {*}$arguments
 set route_minutes [expr { ([clock seconds] - $start_time) / 60.0 }]
 
 # Count the router's violations
-set violations 0
-if { [file isfile $::env(REPORTS_DIR)/6_eco_drc.rpt] } {
-  set drc [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
-  foreach line [split [read $drc] \n] {
-    if { [string match "violation type:*" [string trim $line]] } {
-      incr violations
+proc count_violations { path } {
+  set violations 0
+  if { [file isfile $path] } {
+    set drc [open $path]
+    foreach line [split [read $drc] \n] {
+      if { [string match "violation type:*" [string trim $line]] } {
+        incr violations
+      }
     }
+    close $drc
   }
-  close $drc
+  return $violations
 }
+set violations [count_violations $::env(REPORTS_DIR)/6_eco_drc.rpt]
+
+# Check the routed block with the router's checker and keep what touches a changed net
+# A violation counts against the ECO when one of its sources is a net that it routed.
+set check_report $::env(REPORTS_DIR)/6_eco_check_drc.rpt
+file delete -force $check_report
+set die [[ord::get_db_block] getDieArea]
+log_cmd drt::check_drc -output_file $check_report -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+if { ![file isfile $check_report] } {
+  error "eco: the router's check wrote no report $check_report"
+}
+set changed_report $::env(REPORTS_DIR)/6_eco_changed_drc.rpt
+source $::env(QRD_FLOW_DIR)/eco_check.tcl
+lassign [eco_changed_violations $check_report $changed_nets $changed_report] checked on_changed
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
 set routed [design_is_routed]
 set summary [open $eco_summary a]
-puts $summary [format "eco: routed in %.1f minutes on %d threads, %d router violations, %d antenna violations%s" \
-  $route_minutes $threads $violations $antennas [expr { $routed ? "" : ", some nets not routed" }]]
+puts $summary [format "eco: routed %d nets in %.1f minutes on %d threads, %d router passes, %d router violations" \
+  [dict size $changed_nets] $route_minutes $threads $iterations $violations]
+puts $summary [format "eco: the router's check of the whole block finds %d violations, %d of them on changed nets; %d antenna violations%s" \
+  $checked $on_changed $antennas [expr { $routed ? "" : ", some nets not routed" }]]
 close $summary
-puts "eco: router violations $violations, antenna violations $antennas"
+puts "eco: router violations $violations; check: $checked in the block, $on_changed on changed nets; antenna violations $antennas"
 if { !$routed } {
   error "eco: some nets are not routed"
+}
+if { $on_changed > 0 } {
+  error "eco: $on_changed violations on changed nets, listed in $changed_report"
 }
 
 # Give the stand-in cells their own masters back

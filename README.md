@@ -156,6 +156,7 @@ The project needs, as installed on this machine:
 - Yosys with `read_slang`
 - Verilator 5 (testbench and unit tests) and Icarus Verilog 12 or later (four-state simulation)
 - Python 3.11 with NumPy (model, vectors, picture)
+- a Tcl 8.6 shell, `tclsh` (the test of the ECO stage's check filter; `.ci/run` installs it)
 
 ## Layout of the repository
 
