@@ -23,8 +23,9 @@ log_cmd read_db $input
 # the routed database back, finds a violation. It finds them in the unchanged
 # database too (64 in a 40 x 40 um window of run 009's, right after its detailed
 # route ended with none, mostly end-of-line keep-out and spacing inside one net,
-# none of which sign-off's drc reports), so a later pass takes about as long as the
-# first and does not converge. The stage therefore runs QRD_ECO_ROUTE_ITERATIONS
+# rules that sign-off's drc did not report in the windows it sampled), so a later
+# pass takes about as long as the first (50 minutes for half the die in run 009's
+# ECO, from 854 violations to 788). The stage therefore runs QRD_ECO_ROUTE_ITERATIONS
 # passes, one unless set, and judges the changed nets alone below.
 set threads [expr { [env_var_exists_and_non_empty QRD_ECO_ROUTE_THREADS] ? $::env(QRD_ECO_ROUTE_THREADS) : $::env(NUM_CORES) }]
 set iterations [expr { [env_var_exists_and_non_empty QRD_ECO_ROUTE_ITERATIONS] ? $::env(QRD_ECO_ROUTE_ITERATIONS) : 1 }]
@@ -64,14 +65,15 @@ proc count_violations { path } {
 }
 set violations [count_violations $::env(REPORTS_DIR)/6_eco_drc.rpt]
 
-# Check the routed block with the router's checker and keep what touches a changed net
-# A violation counts against the ECO when one of its sources is a net that it routed.
-set check_report $::env(REPORTS_DIR)/6_eco_check_drc.rpt
-file delete -force $check_report
-set die [[ord::get_db_block] getDieArea]
-log_cmd drt::check_drc -output_file $check_report -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+# Keep the violations that touch a changed net
+# The router's report lists what its last pass left in the windows it visited,
+# which in the first pass is the whole die. A violation counts against the ECO when
+# one of its sources is a net that it routed. (drt::check_drc over the whole block
+# would say the same after any pass, but it took more than 27 GB alone on run 009's
+# database and was stopped by the kernel.)
+set check_report $::env(REPORTS_DIR)/6_eco_drc.rpt
 if { ![file isfile $check_report] } {
-  error "eco: the router's check wrote no report $check_report"
+  error "eco: the router wrote no report $check_report"
 }
 set changed_report $::env(REPORTS_DIR)/6_eco_changed_drc.rpt
 source $::env(QRD_FLOW_DIR)/eco_check.tcl
@@ -81,10 +83,13 @@ set routed [design_is_routed]
 set summary [open $eco_summary a]
 puts $summary [format "eco: routed %d nets in %.1f minutes on %d threads, %d router passes, %d router violations" \
   [dict size $changed_nets] $route_minutes $threads $iterations $violations]
-puts $summary [format "eco: the router's check of the whole block finds %d violations, %d of them on changed nets; %d antenna violations%s" \
-  $checked $on_changed $antennas [expr { $routed ? "" : ", some nets not routed" }]]
+puts $summary [format "eco: %d of the router's violations touch changed nets, %d only unchanged ones; %d antenna violations%s" \
+  $on_changed [expr { $checked - $on_changed }] $antennas [expr { $routed ? "" : ", some nets not routed" }]]
 close $summary
-puts "eco: router violations $violations; check: $checked in the block, $on_changed on changed nets; antenna violations $antennas"
+puts "eco: router violations $violations, $on_changed of them on changed nets; antenna violations $antennas"
+if { $checked != $violations } {
+  error "eco: read $checked entries from $check_report, which counts $violations"
+}
 if { !$routed } {
   error "eco: some nets are not routed"
 }
