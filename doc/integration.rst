@@ -4,15 +4,17 @@ orinoco-qrd integration notes
 The modem top places two identical instances of ``orinoco_qrd``, a flat ASAP7 hard macro. These
 notes tell you how to place, supply and clock them and which views to use. The ports and
 registers are described in the interface document (orinoco-qrd interface, sections Ports and
-Register ring).
+Register ring). Each figure below names the run that made it. Those of run 010 are listed in
+``runs/010/integration_figures.txt``, which ``make integration-figures`` writes from the routed
+database, its parasitics and the sign-off report.
 
 .. note::
 
    The abstract and timing models under ``views/`` are built from run 009's routed database
    before its ECO (die 224.586 x 173.34 um, core_clk latency 193.9 to 326.2 ps at SS and 148.5
-   to 226.3 ps at FF in the models). The figures below are still run 008's and will be refreshed
-   from the closure run. Neither run is signed off: run 009 misses hold by 8.1 ps at FF on two
-   scan paths, slew on two scan-enable nets and DRC on the clock trunk (``runs/009-closure-pass.rst``).
+   to 226.3 ps at FF in the models). Neither run is signed off: run 009 misses hold by 8.1 ps at
+   FF on two scan paths, slew on two scan-enable nets and DRC on the clock trunk
+   (``runs/009-closure-pass.rst``).
 
 Views
 -----
@@ -74,16 +76,16 @@ stream of the other and their rings, and routes the top on M2 to M9 with OpenROA
 Placement
 ---------
 
-The block measures 225.612 x 174.15 um in run 008. Its pins lie on three edges.
+The block measures 224.586 x 173.34 um in run 010. Its pins lie on three edges.
 
 =====  =====  ======================================================  =========================
-Edge   Layer  Pins                                                    Position in run 008
+Edge   Layer  Pins                                                    Position in run 010
 =====  =====  ======================================================  =========================
-west   M4     ``s_axis_*``, the channel stream (128 pins)             y = 37.9 to 65.7 um
-east   M4     ``m_axis_*``, the R stream (139 pins)                   y = 64.7 to 135.5 um
+west   M4     ``s_axis_*``, the channel stream (128 pins)             y = 26.4 to 73.7 um
+east   M4     ``m_axis_*``, the R stream (139 pins)                   y = 66.5 to 136.7 um
 south  M5     ``core_clk``, ``core_rst_n``, ``scan_en``,              x = 5.0 to 14.0 um
               ``scan_in``
-south  M5     ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,            x = 102.6 to 126.0 um
+south  M5     ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,            x = 75.3 to 126.4 um
               ``ring_out_*``, ``scan_out``
 north  \-     none                                                    \-
 =====  =====  ======================================================  =========================
@@ -96,7 +98,7 @@ and straps across their layers' directions.
 The pins lie on the platform's M4 and M5 tracks, which repeat every 48 nm from an offset of
 12 nm. In R0, place the origin on a multiple of 0.048 um in x and in y, so that every pin stays on
 a track. In MX the M4 pins are mirrored about the block's height, so y must then also make up for
-the height's remainder on that grid.
+the height's remainder on that grid (0.012 um in run 010).
 
 Keep your standard cells at least 2 um from the block on every edge, as the block does around its
 own SRAMs. In front of the west and east pins, leave room to fan the streams out on M4 and above.
@@ -118,10 +120,10 @@ Power
 net are 20 um apart and those of the other lie halfway between.
 
 =====  ===============  ======  ===============================================
-Net    Layer            Straps  Position from the block's origin, run 008
+Net    Layer            Straps  Position from the block's origin, run 010
 =====  ===============  ======  ===============================================
-VDD    M9, vertical     11      x = 15.28 + 20k um, from y = 1.07 to 173.08 um
-VSS    M9, vertical     11      x = 5.28 + 20k um, from y = 1.07 to 173.08 um
+VDD    M9, vertical     11      x = 15.28 + 20k um, from y = 1.071 to 172.269 um
+VSS    M9, vertical     11      x = 5.28 + 20k um, from y = 1.071 to 172.269 um
 VDD    M8, horizontal   8       y = 15.28 + 20k um, from about x = 2 to 220 um
 VSS    M8, horizontal   9       y = 5.28 + 20k um, from about x = 2 to 220 um
 =====  ===============  ======  ===============================================
@@ -131,42 +133,42 @@ so that its straps fall on your straps of the same net.
 
 The block's static IR drop is analysed with ideal supplies at the M9 pins. Its budget is 3% of the
 supply on each rail inside the block, with each SRAM assumed to draw 3.5 mW (the SRAM view has no
-power data) and the rest taken from the workload at TT. On that basis run 008 drew 73.1 mW, about
-104 mA at 0.7 V, and dropped 2.0% on VSS and 1.6% on VDD. The two instances together draw about
-146 mW. Your grid's drop up to the M9 pins adds to the block's own, so your grid must keep its
+power data) and the rest taken from the workload at TT. On that basis run 010 drew 73.4 mW, about
+105 mA at 0.7 V, and dropped 2.1% on VSS and 2.5% on VDD. The two instances together draw about
+147 mW. Your grid's drop up to the M9 pins adds to the block's own, so your grid must keep its
 drop at those pins within the modem's supply budget less the block's 3%.
 
 Clock
 -----
 
-``core_clk`` enters on M5 at the southwest corner (x = 5.0 um), beside the modem's clock
-generator, and ``ring_clk`` in the middle of the south edge (x = 102.6 um). The timing models
-carry each clock's tree as its minimum and maximum clock tree path. The SDC files count the port
-budgets from the mean arrival at the registers.
+``core_clk`` enters on M5 at the southwest corner, beside the modem's clock generator, and
+``ring_clk`` at the west end of the ring's pins on the south edge (x = 5.0 and 75.3 um in
+run 010). The timing models carry each clock's tree as its minimum and maximum clock tree path.
+The SDC files count the port budgets from the mean arrival at the registers.
 
 ========  ======  =============================  ===========================
 Clock     Corner  Tree path, with OCV derates    Mean arrival at registers
 ========  ======  =============================  ===========================
-core_clk  SS      268.6 to 385.1 ps              305.0 ps
-core_clk  FF      192.7 to 281.9 ps              220.5 ps
-ring_clk  SS      73.5 to 86.8 ps                76.8 ps
-ring_clk  FF      47.3 to 52.7 ps                49.5 ps
+core_clk  SS      230.5 to 321.9 ps              269.4 ps
+core_clk  FF      159.1 to 220.2 ps              183.4 ps
+ring_clk  SS      73.6 to 87.5 ps                77.6 ps
+ring_clk  FF      47.5 to 53.0 ps                50.0 ps
 ========  ======  =============================  ===========================
 
-Both figures are taken without a driving cell on the clock pin, as in the timing models. The
-sign-off constraints drive every input with a BUFx2, which makes the mean arrival at SS about
-11 ps later (315.8 ps).
+Both figures are run 010's, taken without a driving cell on the clock pin, as in the timing
+models. The sign-off constraints drive every input with a BUFx2, which makes the mean arrival of
+core_clk at SS about 11 ps later (280.4 ps).
 
 The block's own limit on core_clk insertion delay is 350 ps with at most 80 ps of skew, measured
-without derates by ``make check-clocks``. Run 008 misses it at SS with 362.6 ps at an SRAM clock
-pin.
+without derates by ``make check-clocks``. Run 010 meets it, with the latest clock pin at 315.1 ps
+and 60.3 ps of skew at SS, and 214.9 ps and 42.6 ps at FF.
 
 Clock reference point
 ---------------------
 
 The port budgets count from the mean arrival of the clock at the block's registers, not from the
-clock pin. In run 008 the clock reaches the registers at the stream ports between 11.9 ps before
-and 3.2 ps after that mean at SS.
+clock pin. In run 010 the clock reaches the registers at the stream ports between 9.0 ps before
+and 15.9 ps after that mean at SS.
 
 ===============  ======================================  ==========================  ===========
 Interface        Ports                                   Budget, max                 Budget, min
@@ -179,16 +181,16 @@ scan             ``scan_in``, ``scan_out``, ``scan_en``  40% of the period (4 ns
 ===============  ======================================  ==========================  ===========
 
 In the SDC files the budgets carry ``-reference_pin`` on the clock pin of the register whose
-arrival lies nearest the mean at SS. In run 008 that is ``u_factor.pivot_root[17][6]`` for
-core_clk in func and ``u_ring_node.ring_out_data[5]`` for ring_clk. The reset pins get a maximum
-delay of one period of their own clock and no hold check.
+arrival lies nearest the mean at SS. In run 010 that is ``u_factor.u_row_scale.r_entry1[17]``
+for core_clk in func and ``u_ring_node.shadow_count[44]`` for ring_clk. The reset pins get a
+maximum delay of one period of their own clock and no hold check.
 
-The timing models instead count from the clock pin and include the tree. At SS they ask the
-``s_axis`` inputs for a setup of -173 to -80 ps and a hold of 114 to 208 ps at the pin. Balance
-your clock at the estimator and the detector against the block's registers, so that it arrives
-about the mean arrival above (305 ps at SS, 220 ps at FF) after the edge at the block's
-``core_clk`` pin. Treating the pin as the reference would leave the R outputs about 9 ps and ask
-for hold delay on every input.
+The timing models instead count from the clock pin and include the tree. In run 010 they ask
+the ``s_axis`` inputs at SS for a setup of -160.4 to -105.2 ps and a hold of 146.8 to 191.1 ps at
+the pin. Balance your clock at the estimator and the detector against the block's registers, so
+that it arrives about the mean arrival above (269 ps at SS, 183 ps at FF) after the edge at the
+block's ``core_clk`` pin. Treating the pin as the reference would make the R outputs miss setup
+by 68.6 ps at SS (``m_axis_tlast``) and ask for hold delay on every input.
 
 Resets
 ------
@@ -223,16 +225,16 @@ so change it only while both clocks are stopped. Hold ``scan_en`` at 0 in functi
 and assert both resets after a shift.
 
 =====  ========  ===========  ============  ==========================
-Chain  Clock     Input        Output        Flip-flops in run 008
+Chain  Clock     Input        Output        Flip-flops in run 010
 =====  ========  ===========  ============  ==========================
-0      core_clk  scan_in[0]   scan_out[0]   1,252
-1      core_clk  scan_in[1]   scan_out[1]   1,253
-2      core_clk  scan_in[2]   scan_out[2]   1,252
-3      core_clk  scan_in[3]   scan_out[3]   1,254
-4      core_clk  scan_in[4]   scan_out[4]   1,252
-5      core_clk  scan_in[5]   scan_out[5]   1,253
-6      core_clk  scan_in[6]   scan_out[6]   1,253
-7      core_clk  scan_in[7]   scan_out[7]   1,253
+0      core_clk  scan_in[0]   scan_out[0]   1,269
+1      core_clk  scan_in[1]   scan_out[1]   1,269
+2      core_clk  scan_in[2]   scan_out[2]   1,269
+3      core_clk  scan_in[3]   scan_out[3]   1,269
+4      core_clk  scan_in[4]   scan_out[4]   1,269
+5      core_clk  scan_in[5]   scan_out[5]   1,269
+6      core_clk  scan_in[6]   scan_out[6]   1,269
+7      core_clk  scan_in[7]   scan_out[7]   1,270
 8      ring_clk  scan_in[8]   scan_out[8]   269
 =====  ========  ===========  ============  ==========================
 
@@ -247,5 +249,7 @@ The SRAM ``fakeram7_64x256`` has a typical Liberty view only. The block times it
 its delays and checks derated by 10%, so every figure on a path through an SRAM is an estimate.
 That includes its read data, the setup and hold at its inputs, and the load its clock pin puts on
 the tree. The SRAM's 3.5 mW in the IR-drop analysis is assumed, and its layout is not in the GDS.
-The parasitics are the flow's own extraction, in which 898 drivers were left unannotated in
-run 008 and have not been looked into.
+The parasitics are the flow's own extraction, which writes no net for a driver without loads. In
+run 010 it leaves 939 drivers unannotated: 928 clock tree dummy loads, 3 tie cells and 8 unused
+SRAM outputs, none of them with loads. ``make check-clocks`` fails on any unannotated driver that
+has loads.
