@@ -108,3 +108,12 @@ unless a record says otherwise. A dash means the stage was not reached. Run 007'
      - 0 after 4 extra iterations
      - 0 router violations; 32 DRC markers (M6.W.3, M7.W.3) in 83 of 414 windows
      - 84,694 cells, 11,896 um2; 56.1% utilization
+   * - 010 clock branch and ECO
+     - ``75c4274``
+     - sign-off run on the routed GDS before its ECO; ECO stage at ``978d296``
+     - +12.8 (func, SS, sign-off)
+     - 0
+     - -5.6 (SS), -5.0 (FF)
+     - 0 after 5 extra iterations
+     - 0 router violations; 0 DRC markers in 83 of 414 windows
+     - 85,061 cells, 11,924 um2; 56.2% utilization
