@@ -52,8 +52,8 @@ First review
      - 70 ps for a trunk on M6 and M7 and 270 ps for the tree. SLVT only in trunk and tree
        buffers and clock gates, counted in the SLVT share.
      - ``make check-clocks`` (insertion delay and skew over every register and SRAM clock pin
-       at SS and FF) and ``make check-slvt``. On run 008 the SLVT share (2.8%) and the skew
-       pass. The insertion delay misses (362.6 ps at SS) and is listed in ``signoff/pending``.
+       at SS and FF) and ``make check-slvt``. On run 010 both pass: 315.1 ps and 60.3 ps at SS,
+       214.9 ps and 42.6 ps at FF, and an SLVT share of 3.1%.
    * - R5
      - The 740 ps stage budget ignored clock-to-QN and setup of the scan flip-flop and OCV on
        the unshared clock. About 690 ps remain, and the square sum followed by the saturated
@@ -61,9 +61,9 @@ First review
      - medium
      - The stage table was re-derived at 690 ps. The squares stay in carry-save form and the
        saturated subtract has a stage of its own.
-     - sign-off check ``slack`` (setup at SS with scan flip-flops, OCV and uncertainty). It
-       misses by 61.2 ps on run 008, which is listed in ``signoff/pending``. ``make
-       timing-place`` reports it at global placement, with ideal clocks.
+     - sign-off check ``slack`` (setup at SS with scan flip-flops, OCV and uncertainty). Setup
+       passes on run 010 with +12.8 ps at SS. ``make timing-place`` reports it at global
+       placement, with ideal clocks.
    * - R6
      - A core reset in mid-tone misframes the input forever. A single misplaced TLAST does the
        same.
@@ -144,8 +144,8 @@ Second review
        (``at_mean_arrival`` in the SDC, re-read after the clock tree). Port registers are held
        within 30 ps of the mean. The integration notes state the reference point.
      - ``signoff run --early`` on the placed database in CI (checks ``sdc``, ``constrained``
-       and ``exceptions``); sign-off checks ``sdc`` and ``clocks`` on the routed layout, which
-       pass on run 008
+       and ``exceptions``); sign-off checks ``sdc`` and ``clocks`` on the routed layout, whose items
+       all pass on run 010
    * - S2
      - A dropped tone shifts every later R result to the wrong tone, because the detector
        knows tones only by order. A missing TLAST shifts by two.
