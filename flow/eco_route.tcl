@@ -45,8 +45,10 @@ append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 file delete -force $::env(REPORTS_DIR)/6_eco_drc.rpt
+# The router's last pass is numbered from 0: -droute_end_iter 1 ran two passes on run
+# 010's ECO.
 log_cmd detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $iterations {*}$arguments
+  -droute_end_iter [expr { $iterations - 1 }] {*}$arguments
 set route_minutes [expr { ([clock seconds] - $start_time) / 60.0 }]
 
 # Count the router's violations
