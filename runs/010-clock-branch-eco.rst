@@ -144,8 +144,10 @@ touches a net that it routed (``flow/eco_check.tcl``, tested by ``make test-eco-
 What was not run or not checked
 -------------------------------
 
-- DRC ran on the 83 windows of 414 that the sign-off command's default seed draws. Other seeds
-  were not run on this GDS.
+- DRC ran on the 83 windows of 414 that the sign-off command's default seed draws, and on the 83
+  that ``--seed 2`` draws (``signoff run signoff/orinoco_qrd.toml --only drc --seed 2``, 1,050 s,
+  pass, 19,235 markers in the 15 rules that stock blocks break too). How far the draws overlap
+  was not measured, and no other seed was run.
 - The claim that the router's check flags a routed database read back rests on two windows of
   run 009's database (64 and 116 entries). A whole-block check was killed at 27 GB, so the count
   over the block is not known, and whether each entry is a false alarm was judged only by

@@ -108,8 +108,9 @@ Open (`signoff/pending` lists each with its figure):
 - In the four-state simulation (`make check-4state`) the counter snapshot handshake stays unknown,
   because its registers have no reset by design. No control output is unknown, but the counters
   read 0 there.
-- DRC ran on the 83 windows of 414 that the sign-off command samples with its default seed.
-  Other seeds were not run.
+- DRC ran on the 83 windows of 414 that the sign-off command samples with its default seed, and
+  passed again on the 83 that `--seed 2` draws (`signoff run ... --only drc --seed 2`, run 010's
+  base GDS). How far the two draws overlap was not measured, and other seeds were not run.
 - Release 1.0 is not made.
 
 The block is flat, so there is no flat-timing-across-levels script.
