@@ -106,7 +106,13 @@ Its repair read the parasitics of its own extraction and found what sign-off fou
 It split the two scan-enable nets (``eco_slew_buffer_0`` and ``_1``), and repair added two wire
 buffers and two hold buffers, 11 nets to route. The first attempt at its route was stopped at
 10% of the first pass to leave memory for the sign-off run, and was started again from the same
-repaired database.
+repaired database. Its first pass took 45 minutes on 6 threads and ended with 765 violations in
+the router's report, most of them the false alarms described below. The stage had asked for one
+pass with ``-droute_end_iter 1``, but the router then started a second (744 violations at 30%,
+728 at 60%), because its last pass is numbered from 0. The stage now passes the count less one
+(``1318c70``), which has not been run yet. The second pass, the ECO variant's final report and
+GDS, and a sign-off run on that variant did not finish within this record, so no ECO variant is
+signed off and ``make signoff`` still signs off the base variant.
 
 Why run 009's ECO route failed
 -------------------------------
