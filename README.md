@@ -95,7 +95,9 @@ Open (`signoff/pending` lists each with its figure):
 - The ECO stage (`make eco`) repairs both: on run 010 it split the two nets and added a hold buffer
   (6 cells, 11 nets). Its route failed in run 009 because the repair session had extracted
   parasitics into the database that it then routed, and the router read the extracted wires as
-  violations all over the die. Extraction now runs in a session of its own. `make signoff` still
+  violations all over the die. Extraction now runs in a session of its own. On run 010 its route
+ran a first pass over the die in 45 minutes and then a second that was not asked for
+(`runs/010-clock-branch-eco.rst`); its final report, GDS and sign-off are not yet run. `make signoff` still
   signs off the base variant until an ECO variant has passed sign-off (`SIGNOFF_VARIANT=eco` runs
   it).
 - The committed views (`views/`) are run 009's base variant, so sign-off's `rebuilt` check fails
