@@ -10,11 +10,11 @@ database, its parasitics and the sign-off report.
 
 .. note::
 
-   The abstract and timing models under ``views/`` are built from run 009's routed database
-   before its ECO (die 224.586 x 173.34 um, core_clk latency 193.9 to 326.2 ps at SS and 148.5
-   to 226.3 ps at FF in the models). Neither run is signed off: run 009 misses hold by 8.1 ps at
-   FF on two scan paths, slew on two scan-enable nets and DRC on the clock trunk
-   (``runs/009-closure-pass.rst``).
+   The abstract and timing models under ``views/`` are built from run 010's routed database
+   before its ECO (die 224.586 x 173.34 um, core_clk latency 230.5 to 321.9 ps at SS and 159.1
+   to 220.2 ps at FF in the models). The block is not signed off: run 010 misses hold by 5.6 ps
+   on one scan path and the slew limit on two scan-enable nets, which its ECO stage repairs
+   (``runs/010-clock-branch-eco.rst``).
 
 Views
 -----

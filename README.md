@@ -10,8 +10,8 @@ routed GDS with no router violation and ran the whole sign-off command on that d
 its timing ECO: SIGNOFF FAIL with 24 checks passed. DRC, LVS, clocks, IR drop, setup at SS, TT
 and FF, and every own check pass, including core_clk insertion delay and skew. What is still
 open is one scan path that misses hold by 5.6 ps and 70 pins of two scan-enable nets over the
-slew limit, both before the ECO, and the committed views, which are still run 009's
-(`runs/010-clock-branch-eco.rst`). The ECO stage, which repairs exactly those two classes, now
+slew limit, both before the ECO (`runs/010-clock-branch-eco.rst`). The views in `views/` are
+now run 010's. The ECO stage, which repairs exactly those two classes, now
 routes: its cause of failure in run 009 is found and fixed.
 
 ![Routed layout](runs/layout.png)
@@ -100,8 +100,9 @@ ran a first pass over the die in 45 minutes and then a second that was not asked
 (`runs/010-clock-branch-eco.rst`); its final report, GDS and sign-off are not yet run. `make signoff` still
   signs off the base variant until an ECO variant has passed sign-off (`SIGNOFF_VARIANT=eco` runs
   it).
-- The committed views (`views/`) are run 009's base variant, so sign-off's `rebuilt` check fails
-  against run 010's. They are rebuilt and committed from the database that is signed off.
+- The committed views (`views/`) are rebuilt from run 010's base variant and pass `make
+  check-views`. Run 010's own sign-off compared them with run 009's and failed its `rebuilt`
+  check; sign-off was not run again since.
 - Detailed routing takes 2.6 hours on 8 threads, with 21,668 violations after its first pass.
 - The sign-off tool reports two surviving mutants. One relabels contexts and is equivalent, so no
   test can catch it. The other removes the stop at all ones of a 32-bit counter. The testbench's
