@@ -110,9 +110,17 @@ repaired database. Its first pass took 45 minutes on 6 threads and ended with 76
 the router's report, most of them the false alarms described below. The stage had asked for one
 pass with ``-droute_end_iter 1``, but the router then started a second (744 violations at 30%,
 728 at 60%), because its last pass is numbered from 0. The stage now passes the count less one
-(``1318c70``), which has not been run yet. The second pass, the ECO variant's final report and
-GDS, and a sign-off run on that variant did not finish within this record, so no ECO variant is
-signed off and ``make signoff`` still signs off the base variant.
+(``1318c70``), which has not been run yet. The two passes took 96 minutes in all and left 625
+violations, none of them on a net that the ECO routed, and no antenna violation:
+
+.. code-block:: text
+
+   eco: router violations 625, 0 of them on changed nets; antenna violations 0
+   Error: eco_route.tcl, 95 eco: some nets are not routed
+
+The stage then stopped, because ``design_is_routed`` found nets without a route. Which nets those
+are was not looked into, so the ECO variant has no final report, GDS or sign-off run, and ``make
+signoff`` still signs off the base variant.
 
 Why run 009's ECO route failed
 -------------------------------

@@ -96,8 +96,9 @@ Open (`signoff/pending` lists each with its figure):
   (6 cells, 11 nets). Its route failed in run 009 because the repair session had extracted
   parasitics into the database that it then routed, and the router read the extracted wires as
   violations all over the die. Extraction now runs in a session of its own. On run 010 its route
-ran a first pass over the die in 45 minutes and then a second that was not asked for
-(`runs/010-clock-branch-eco.rst`); its final report, GDS and sign-off are not yet run. `make signoff` still
+ran two passes over the die (one was asked for) and left no violation on a net that it routed,
+but the stage then stopped on nets that the router's own test found unrouted, not yet looked into
+(`runs/010-clock-branch-eco.rst`), so no ECO variant has a final report, GDS or sign-off run. `make signoff` still
   signs off the base variant until an ECO variant has passed sign-off (`SIGNOFF_VARIANT=eco` runs
   it).
 - The committed views (`views/`) are rebuilt from run 010's base variant and pass `make
