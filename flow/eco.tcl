@@ -386,6 +386,22 @@ dict for {name net} $reroute {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# A net can also lose its wire in repair with its pins and cells as before: in run
+# 010's ECO, scan_in_4_buffered, whose load was the one hold endpoint, came out of
+# repair with the same two pins, no changed cell and no wire, so its guides were
+# cleared below and the router left it open. Every signal net of two pins or more
+# without a wire is routed again.
+set lost_wires 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL" &&
+       [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 &&
+       ![dict exists $reroute [$net getName]] } {
+    dict set reroute [$net getName] $net
+    puts "eco: net [$net getName] lost its wire in repair, routed again"
+    incr lost_wires
+  }
+}
+puts "eco: $lost_wires nets lost their wires in repair with their pins unchanged"
 
 # Route the clock trunk again at the layers' own width
 # Twice the minimum width on M6 and M7 is an even multiple of it, which M6.W.3 and
@@ -654,6 +670,19 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: guides cleared on $cleared unchanged nets"
+
+# Every net to route needs guides
+# The router leaves a net without guides open, and the stage learns it only after
+# the route (an hour and a half on run 010's database).
+set unguided {}
+dict for {name net} $reroute {
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [llength [$net getGuides]] == 0 } {
+    lappend unguided $name
+  }
+}
+if { [llength $unguided] > 0 } {
+  error "eco: [llength $unguided] nets to route have no guides: [lrange $unguided 0 9]"
+}
 
 # Write the repaired database
 log_cmd write_db $output
