@@ -83,14 +83,12 @@ eco: final
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=6_0_eco_report
 
 # The configuration takes the work folder from its variable flow and the variant
-# from SIGNOFF_VARIANT. It is base until the ECO stage routes to the end: in run 009
-# its detailed route reached 942,906 violations by 30% of the first pass, twice,
-# because the repair session had extracted parasitics into the database it routed
-# (flow/eco_extract.tcl now extracts in a session of its own).
-# SIGNOFF_VARIANT=eco runs the ECO stage first and signs off its variant. The
-# project's own checks run after the sign-off command, whatever its verdict, and the
-# target fails if either failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_VARIANT ?= base
+# from SIGNOFF_VARIANT, which is eco: `make signoff` runs the ECO stage on the routed
+# database and signs off its variant. SIGNOFF_VARIANT=base signs off the routed
+# database as the flow left it, without the ECO stage. The project's own checks run
+# after the sign-off command, whatever its verdict, and the target fails if either
+# failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_VARIANT ?= eco
 SIGNOFF_RESULTS  = $(FLOW_WORK)/results/asap7/orinoco_qrd/$(SIGNOFF_VARIANT)
 
 signoff: $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,final) views

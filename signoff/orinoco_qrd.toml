@@ -4,11 +4,11 @@ design = "design.json"
 # 80,000 cells and six SRAMs flat: every tool gets three times its time-out
 patience = 3
 
-# The flow's work folder and the variant signed off, which make signoff passes: base
-# is the routed database, eco the one after the timing ECO
+# The flow's work folder and the variant signed off, which make signoff passes: eco
+# is the database after the timing ECO stage, base the routed one before it
 [vars]
 flow = "build/flow"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "$flow/results/asap7/orinoco_qrd/base/1_2_yosys.v"
