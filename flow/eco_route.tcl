@@ -25,10 +25,14 @@ log_cmd read_db $input
 # route ended with none, mostly end-of-line keep-out and spacing inside one net,
 # rules that sign-off's drc did not report in the windows it sampled), so a later
 # pass takes about as long as the first (50 minutes for half the die in run 009's
-# ECO, from 854 violations to 788). The stage therefore runs QRD_ECO_ROUTE_ITERATIONS
-# passes, one unless set, and judges the changed nets alone below.
+# ECO, from 854 violations to 788). One pass is not enough: on run 010's ECO the
+# first pass (43 minutes on 8 threads) left 139 violations on the nets it routed,
+# shorts of the two split scan-enable nets and their new branches, and the second
+# pass (52 minutes on 6 threads) left none. The stage therefore runs
+# QRD_ECO_ROUTE_ITERATIONS passes, two unless set, and judges the changed nets alone
+# below.
 set threads [expr { [env_var_exists_and_non_empty QRD_ECO_ROUTE_THREADS] ? $::env(QRD_ECO_ROUTE_THREADS) : $::env(NUM_CORES) }]
-set iterations [expr { [env_var_exists_and_non_empty QRD_ECO_ROUTE_ITERATIONS] ? $::env(QRD_ECO_ROUTE_ITERATIONS) : 1 }]
+set iterations [expr { [env_var_exists_and_non_empty QRD_ECO_ROUTE_ITERATIONS] ? $::env(QRD_ECO_ROUTE_ITERATIONS) : 2 }]
 set_thread_count $threads
 set changed_nets {}
 foreach net [[ord::get_db_block] getNets] {
