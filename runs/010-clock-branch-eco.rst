@@ -118,9 +118,35 @@ violations, none of them on a net that the ECO routed, and no antenna violation:
    eco: router violations 625, 0 of them on changed nets; antenna violations 0
    Error: eco_route.tcl, 95 eco: some nets are not routed
 
-The stage then stopped, because ``design_is_routed`` found nets without a route. Which nets those
-are was not looked into, so the ECO variant has no final report, GDS or sign-off run, and ``make
-signoff`` still signs off the base variant.
+The stage then stopped, because ``design_is_routed`` found nets without a route. The repaired
+database has 12 signal nets of two pins or more without a wire. Eleven are the repaired nets,
+with guides; the twelfth, ``scan_in_4_buffered``, had neither wire nor guides. It is the net
+from the scan input's buffer to the one hold endpoint: repair came out with its two pins and
+cells as before, so it was not on the list of changed nets, but its wire was gone, and clearing
+the guides of unchanged nets left the router nothing to route it by. ``flow/eco.tcl`` now routes
+again every signal net without a wire (``7bb2dc6``), and before writing the database fails if a
+net to route has no guides. That check, run on the repaired database with the guides of
+``scan_in_4_buffered`` cleared by hand, stopped with::
+
+   Error: demo.tcl, 11 eco: 1 nets to route have no guides: scan_in_4_buffered
+
+and passed on the database as the stage wrote it.
+
+Third attempt, one pass (``7bb2dc6``, 8 threads): repair as before, 12 nets to route, in 6.9
+minutes. The router's single pass took 43 minutes (peak 27.7 GB) and left 764 violations, 139
+of them on changed nets: 50 shorts and 54 unfinished rechecks among them, nearly all on the two
+split scan-enable nets and their new branches (``eco_slew_buffer_1_net`` 43, ``net9971`` 35,
+``net9996`` 28, ``eco_slew_buffer_0_net`` 26):
+
+.. code-block:: text
+
+   eco: router violations 764, 139 of them on changed nets; antenna violations 0
+   Error: eco_route.tcl, 100 eco: 139 violations on changed nets, listed in .../6_eco_changed_drc.rpt
+
+The second attempt's second pass had cleared the same kind, so the stage now runs two passes
+unless told otherwise (``8068a93``). The ECO on this database was not routed again: run 011 builds the same base database from a
+clean checkout with the ECO stage included, and a detailed route needs 27 to 30 GB, so the two
+could not share the machine.
 
 Why run 009's ECO route failed
 -------------------------------
@@ -150,8 +176,9 @@ had ended with none: 64 in a 40 x 40 um window of run 009's database right after
 routing (45 end-of-line keep-out, 10 metal spacing inside one net, 5 end-of-line spacing, 3
 corner spacing, 1 minimum width), and 116 in a window on the east edge of Gram bank 3. Its later
 passes visit every window that holds one, so run 009's ECO spent 50 minutes on half of its
-second pass, from 854 violations to 788. The ECO route therefore runs one pass unless
-``QRD_ECO_ROUTE_ITERATIONS`` asks for more, and fails if any violation in the router's report
+second pass, from 854 violations to 788. The ECO route therefore runs two passes (one left
+shorts on the changed nets, above) unless ``QRD_ECO_ROUTE_ITERATIONS`` asks for another count,
+and fails if any violation in the router's report
 touches a net that it routed (``flow/eco_check.tcl``, tested by ``make test-eco-check``).
 ``drt::check_drc`` over the whole block was tried for that judgment and killed at 27 GB.
 
@@ -166,4 +193,5 @@ What was not run or not checked
   run 009's database (64 and 116 entries). A whole-block check was killed at 27 GB, so the count
   over the block is not known, and whether each entry is a false alarm was judged only by
   sign-off's drc finding none of those rules in its sampled windows.
-- The ECO's one-pass route leaves whatever the router reports on unchanged nets as it found it.
+- The ECO's route leaves whatever the router reports on unchanged nets as it found it, and its
+  second pass may route unchanged nets again in the windows that its false alarms mark.

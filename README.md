@@ -139,8 +139,9 @@ testbench with all its runs and `test=counter_stop`, about 2 minutes with its bu
 `make cts`, `make route`, `make final`, `make signoff` (the later stages, the whole sign-off run
 and then the project's own checks: about 4.7 hours on 8 threads in run 010, 2.6 of them in detailed
 routing), `make eco` (the timing ECO on the routed database, which writes the variant `eco`; its
-detailed route is one pass of the router over the die, about 45 minutes; `make signoff` signs off
-the base variant unless `SIGNOFF_VARIANT=eco` is given), `make test-eco-check` (the test of the
+detailed route is two passes of the router over the die, about 90 minutes; `make signoff` runs it
+and signs off the variant `eco`, and `SIGNOFF_VARIANT=base` signs off the routed database without
+it), `make test-eco-check` (the test of the
 ECO route's filter of router violations), `make integration-figures` (the figures that the
 integration notes quote), `make check-own` (the project's own
 checks beside the sign-off command: four-state simulation, scan shift, clock insertion and skew,
