@@ -117,3 +117,12 @@ unless a record says otherwise. A dash means the stage was not reached. Run 007'
      - 0 after 5 extra iterations
      - 0 router violations; 0 DRC markers in 83 of 414 windows
      - 85,061 cells, 11,924 um2; 56.2% utilization
+   * - 011 clean checkout to the ECO route
+     - ``1cb1d34``, ECO at ``8068a93``
+     - ECO route, stopped by a machine restart
+     - +12.8 (func, SS, ECO's own extraction)
+     - 0
+     - -5.3 (SS), -6.6 (FF), ECO's own extraction
+     - 0 after 5 extra iterations
+     - 0 router violations before the ECO; DRC not run
+     - the same database as run 010
