@@ -52,7 +52,7 @@ First review
      - 70 ps for a trunk on M6 and M7 and 270 ps for the tree. SLVT only in trunk and tree
        buffers and clock gates, counted in the SLVT share.
      - ``make check-clocks`` (insertion delay and skew over every register and SRAM clock pin
-       at SS and FF) and ``make check-slvt``. On run 010 both pass: 315.1 ps and 60.3 ps at SS,
+       at SS and FF) and ``make check-slvt``. On run 012 both pass: 315.1 ps and 60.3 ps at SS,
        214.9 ps and 42.6 ps at FF, and an SLVT share of 3.1%.
    * - R5
      - The 740 ps stage budget ignored clock-to-QN and setup of the scan flip-flop and OCV on
@@ -62,7 +62,7 @@ First review
      - The stage table was re-derived at 690 ps. The squares stay in carry-save form and the
        saturated subtract has a stage of its own.
      - sign-off check ``slack`` (setup at SS with scan flip-flops, OCV and uncertainty). Setup
-       passes on run 010 with +12.8 ps at SS. ``make timing-place`` reports it at global
+       passes on run 012 with +12.8 ps at SS. ``make timing-place`` reports it at global
        placement, with ideal clocks.
    * - R6
      - A core reset in mid-tone misframes the input forever. A single misplaced TLAST does the
@@ -145,7 +145,7 @@ Second review
        within 30 ps of the mean. The integration notes state the reference point.
      - ``signoff run --early`` on the placed database in CI (checks ``sdc``, ``constrained``
        and ``exceptions``); sign-off checks ``sdc`` and ``clocks`` on the routed layout, whose items
-       all pass on run 010
+       all pass on run 012
    * - S2
      - A dropped tone shifts every later R result to the wrong tone, because the detector
        knows tones only by order. A missing TLAST shifts by two.

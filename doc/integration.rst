@@ -4,17 +4,15 @@ orinoco-qrd integration notes
 The modem top places two identical instances of ``orinoco_qrd``, a flat ASAP7 hard macro. These
 notes tell you how to place, supply and clock them and which views to use. The ports and
 registers are described in the interface document (orinoco-qrd interface, sections Ports and
-Register ring). Each figure below names the run that made it. Those of run 010 are listed in
-``runs/010/integration_figures.txt``, which ``make integration-figures`` writes from the routed
+Register ring). Each figure below names the run that made it. Those of run 012 are listed in
+``runs/012/integration_figures.txt``, which ``make integration-figures`` writes from the routed
 database, its parasitics and the sign-off report.
 
 .. note::
 
-   The abstract and timing models under ``views/`` are built from run 010's routed database
-   before its ECO (die 224.586 x 173.34 um, core_clk latency 230.5 to 321.9 ps at SS and 159.1
-   to 220.2 ps at FF in the models). The block is not signed off: run 010 misses hold by 5.6 ps
-   on one scan path and the slew limit on two scan-enable nets, which its ECO stage repairs
-   (``runs/010-clock-branch-eco.rst``).
+   The abstract and timing models under ``views/`` are built from run 012's routed database
+   after its ECO stage, which sign-off passed (die 224.586 x 173.34 um, core_clk latency 230.5 to
+   321.9 ps at SS and 159.1 to 220.2 ps at FF in the models, ``runs/012-signed-off.rst``).
 
 Views
 -----
@@ -76,10 +74,10 @@ stream of the other and their rings, and routes the top on M2 to M9 with OpenROA
 Placement
 ---------
 
-The block measures 224.586 x 173.34 um in run 010. Its pins lie on three edges.
+The block measures 224.586 x 173.34 um in run 012. Its pins lie on three edges.
 
 =====  =====  ======================================================  =========================
-Edge   Layer  Pins                                                    Position in run 010
+Edge   Layer  Pins                                                    Position in run 012
 =====  =====  ======================================================  =========================
 west   M4     ``s_axis_*``, the channel stream (128 pins)             y = 26.4 to 73.7 um
 east   M4     ``m_axis_*``, the R stream (139 pins)                   y = 66.5 to 136.7 um
@@ -98,7 +96,7 @@ and straps across their layers' directions.
 The pins lie on the platform's M4 and M5 tracks, which repeat every 48 nm from an offset of
 12 nm. In R0, place the origin on a multiple of 0.048 um in x and in y, so that every pin stays on
 a track. In MX the M4 pins are mirrored about the block's height, so y must then also make up for
-the height's remainder on that grid (0.012 um in run 010).
+the height's remainder on that grid (0.012 um in run 012).
 
 Keep your standard cells at least 2 um from the block on every edge, as the block does around its
 own SRAMs. In front of the west and east pins, leave room to fan the streams out on M4 and above.
@@ -120,7 +118,7 @@ Power
 net are 20 um apart and those of the other lie halfway between.
 
 =====  ===============  ======  ===============================================
-Net    Layer            Straps  Position from the block's origin, run 010
+Net    Layer            Straps  Position from the block's origin, run 012
 =====  ===============  ======  ===============================================
 VDD    M9, vertical     11      x = 15.28 + 20k um, from y = 1.071 to 172.269 um
 VSS    M9, vertical     11      x = 5.28 + 20k um, from y = 1.071 to 172.269 um
@@ -133,7 +131,7 @@ so that its straps fall on your straps of the same net.
 
 The block's static IR drop is analysed with ideal supplies at the M9 pins. Its budget is 3% of the
 supply on each rail inside the block, with each SRAM assumed to draw 3.5 mW (the SRAM view has no
-power data) and the rest taken from the workload at TT. On that basis run 010 drew 73.4 mW, about
+power data) and the rest taken from the workload at TT. On that basis run 012 drew 73.4 mW, about
 105 mA at 0.7 V, and dropped 2.1% on VSS and 2.5% on VDD. The two instances together draw about
 147 mW. Your grid's drop up to the M9 pins adds to the block's own, so your grid must keep its
 drop at those pins within the modem's supply budget less the block's 3%.
@@ -143,7 +141,7 @@ Clock
 
 ``core_clk`` enters on M5 at the southwest corner, beside the modem's clock generator, and
 ``ring_clk`` at the west end of the ring's pins on the south edge (x = 5.0 and 75.3 um in
-run 010). The timing models carry each clock's tree as its minimum and maximum clock tree path.
+run 012). The timing models carry each clock's tree as its minimum and maximum clock tree path.
 The SDC files count the port budgets from the mean arrival at the registers.
 
 ========  ======  =============================  ===========================
@@ -155,19 +153,19 @@ ring_clk  SS      73.6 to 87.5 ps                77.6 ps
 ring_clk  FF      47.5 to 53.0 ps                50.0 ps
 ========  ======  =============================  ===========================
 
-Both figures are run 010's, taken without a driving cell on the clock pin, as in the timing
+Both figures are run 012's, taken without a driving cell on the clock pin, as in the timing
 models. The sign-off constraints drive every input with a BUFx2, which makes the mean arrival of
 core_clk at SS about 11 ps later (280.4 ps).
 
 The block's own limit on core_clk insertion delay is 350 ps with at most 80 ps of skew, measured
-without derates by ``make check-clocks``. Run 010 meets it, with the latest clock pin at 315.1 ps
+without derates by ``make check-clocks``. Run 012 meets it, with the latest clock pin at 315.1 ps
 and 60.3 ps of skew at SS, and 214.9 ps and 42.6 ps at FF.
 
 Clock reference point
 ---------------------
 
 The port budgets count from the mean arrival of the clock at the block's registers, not from the
-clock pin. In run 010 the clock reaches the registers at the stream ports between 9.0 ps before
+clock pin. In run 012 the clock reaches the registers at the stream ports between 9.0 ps before
 and 15.9 ps after that mean at SS.
 
 ===============  ======================================  ==========================  ===========
@@ -181,16 +179,16 @@ scan             ``scan_in``, ``scan_out``, ``scan_en``  40% of the period (4 ns
 ===============  ======================================  ==========================  ===========
 
 In the SDC files the budgets carry ``-reference_pin`` on the clock pin of the register whose
-arrival lies nearest the mean at SS. In run 010 that is ``u_factor.u_row_scale.r_entry1[17]``
+arrival lies nearest the mean at SS. In run 012 that is ``u_factor.u_row_scale.r_entry1[17]``
 for core_clk in func and ``u_ring_node.shadow_count[44]`` for ring_clk. The reset pins get a
 maximum delay of one period of their own clock and no hold check.
 
-The timing models instead count from the clock pin and include the tree. In run 010 they ask
-the ``s_axis`` inputs at SS for a setup of -160.4 to -105.2 ps and a hold of 146.8 to 191.1 ps at
+The timing models instead count from the clock pin and include the tree. In run 012 they ask
+the ``s_axis`` inputs at SS for a setup of -160.5 to -105.2 ps and a hold of 146.8 to 191.2 ps at
 the pin. Balance your clock at the estimator and the detector against the block's registers, so
 that it arrives about the mean arrival above (269 ps at SS, 183 ps at FF) after the edge at the
 block's ``core_clk`` pin. Treating the pin as the reference would make the R outputs miss setup
-by 68.6 ps at SS (``m_axis_tlast``) and ask for hold delay on every input.
+by 68.7 ps at SS (``m_axis_tlast``) and ask for hold delay on every input.
 
 Resets
 ------
@@ -224,8 +222,12 @@ with ``scan_en`` = 1, which is mode shift of the SDC. ``scan_en`` is timed from 
 so change it only while both clocks are stopped. Hold ``scan_en`` at 0 in functional operation,
 and assert both resets after a shift.
 
+The scan inputs have the least hold margin in the block. In run 012 the path from ``scan_in[4]``
+meets hold by 3.2 ps at FF, with its minimum budget of 0 at the reference point, so your scan
+source must not change a scan input before the budget allows.
+
 =====  ========  ===========  ============  ==========================
-Chain  Clock     Input        Output        Flip-flops in run 010
+Chain  Clock     Input        Output        Flip-flops in run 012
 =====  ========  ===========  ============  ==========================
 0      core_clk  scan_in[0]   scan_out[0]   1,269
 1      core_clk  scan_in[1]   scan_out[1]   1,269
@@ -250,6 +252,6 @@ its delays and checks derated by 10%, so every figure on a path through an SRAM 
 That includes its read data, the setup and hold at its inputs, and the load its clock pin puts on
 the tree. The SRAM's 3.5 mW in the IR-drop analysis is assumed, and its layout is not in the GDS.
 The parasitics are the flow's own extraction, which writes no net for a driver without loads. In
-run 010 it leaves 939 drivers unannotated: 928 clock tree dummy loads, 3 tie cells and 8 unused
+run 012 it leaves 939 drivers unannotated: 928 clock tree dummy loads, 3 tie cells and 8 unused
 SRAM outputs, none of them with loads. ``make check-clocks`` fails on any unannotated driver that
 has loads.

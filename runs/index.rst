@@ -126,3 +126,12 @@ unless a record says otherwise. A dash means the stage was not reached. Run 007'
      - 0 after 5 extra iterations
      - 0 router violations before the ECO; DRC not run
      - the same database as run 010
+   * - 012 signed off
+     - ``83bf8d7``, sign-off at ``e771e4a``
+     - sign-off run and release run on the ECO variant: SIGNOFF PASS
+     - +12.8 (func, SS, sign-off)
+     - 0
+     - +13.0 (SS), +3.2 (FF)
+     - 0 after 5 extra iterations
+     - 0 router violations on changed nets; 0 DRC markers in 187 of 414 windows over three seeds
+     - 85,067 cells, 11,925 um2; 56.2% utilization

@@ -5,18 +5,14 @@ tone it takes the channel estimate H from an AXI4-Stream, forms the regularized 
 G = H^H H + sigma^2 I, factors it as R^H R = P^T G P with greedy pivoting, and sends R and the
 permutation P to the detector on a second AXI4-Stream, one tone every 13.3 cycles at 1.0625 GHz. It
 is one flat ASAP7 macro with six `fakeram7_64x256` SRAMs and a register ring on its own 100 MHz
-clock. The block is **not signed off**. Run 010 took it from a clean checkout (`75c4274`) to a
-routed GDS with no router violation and ran the whole sign-off command on that database before
-its timing ECO: SIGNOFF FAIL with 24 checks passed. DRC, LVS, clocks, IR drop, setup at SS, TT
-and FF, and every own check pass, including core_clk insertion delay and skew. What is still
-open is one scan path that misses hold by 5.6 ps and 70 pins of two scan-enable nets over the
-slew limit, both before the ECO (`runs/010-clock-branch-eco.rst`). The views in `views/` are
-now run 010's. The ECO stage, which repairs exactly those two classes, now
-routes: its cause of failure in run 009 is found and fixed.
+clock. Release 1.0 is signed off: run 012 took a clean checkout (`83bf8d7`) through synthesis,
+layout and the timing ECO stage to a routed GDS, and the sign-off command gave SIGNOFF PASS on it,
+first in a run that wrote the record and then with `--release` (`runs/012-signed-off.rst`). The
+project's own checks pass on the same database. The hand-off views in `views/` are run 012's.
 
 ![Routed layout](runs/layout.png)
 
-*Run 010's routed database before its ECO (`runs/010-clock-branch-eco.rst`), drawn by `make
+*Run 012's routed database after its ECO stage (`runs/012-signed-off.rst`), drawn by `make
 layout-picture`, north up. Cells are coloured by unit, the six SRAMs are the outlined blocks (the
 Gram buffer in two columns in the northwest, the R buffer in the northeast, every bank with its
 pins facing east), white lines are the clock trunk from `core_clk` in the southwest corner and
@@ -25,28 +21,30 @@ the pins are drawn on their edges. Hold buffers are grey and the clock tree's ce
 
 ## Targets and results
 
-Run 010 is a clean clone of `75c4274` with `make signoff FLOW_CORES=8 SIGNOFF_ARGS=--record`, beside
-the locked limits.
+Run 012 is a clean clone of `83bf8d7` with `make eco FLOW_CORES=8`, beside the locked limits.
+Its views were committed at `e771e4a`, and the clone at that commit ran `make signoff
+FLOW_CORES=8 SIGNOFF_ARGS=--record` on the ECO variant, and then `signoff run
+signoff/orinoco_qrd.toml --release` at `6375abb`, which adds the record.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate | at most 14 cycles a tone | 13.33 cycles a tone (`FIGURE cycles_per_tone`) | sign-off `bench`, run 010, `75c4274` |
-| Bit-exact results | every tone equal to the model | 15 of 15 bench items pass | sign-off `bench`, run 010, `75c4274` |
-| Mutants | 85% of 30 and 70% of 20 caught | 93.3% and 100% (28 of 30, 20 of 20); 2 survivors explained in `runs/002-synthesized-form.rst` | sign-off `mutants`, run 010, `75c4274` |
-| Line and branch coverage | 90% | 99.7% of lines, 99.3% of branches | sign-off `coverage`, run 010, `75c4274` |
-| Planned size | about 50,000 cells | 79,789 cells after synthesis, 85,061 placed (planned size corrected) | run 010, `75c4274` |
-| core_clk at SS with OCV | 941 ps, no negative slack | +12.8 ps setup at SS, +140.2 ps at TT, +198.2 ps at FF, in both modes, before the ECO | sign-off `slack`, run 010, `75c4274` |
-| Hold | no negative slack at SS and FF | -5.6 ps at SS, -5.0 ps at FF, one endpoint from `scan_in[4]`, before the ECO (missed) | sign-off `slack`, run 010, `75c4274` |
-| Outline and utilization | die at most 38,950 um2, 54% | 224.586 x 173.34 um (38,930 um2, pass); 53.5% of the scan netlist and SRAMs at freeze, 55.8% routed | sign-off `size`, `make check-clocks`, run 010, `75c4274` |
-| Insertion delay, skew | at most 350 ps, 80 ps | 315.1 ps and 60.3 ps at SS, 214.9 ps and 42.6 ps at FF, SRAM clock pins at 263.6 to 264.9 ps at SS | `make check-clocks`, run 010, `75c4274` |
-| Clock slew | at most 60 ps | 39.2 ps at TT | sign-off `clocks`, run 010, `75c4274` |
-| SLVT share | at most 28% | 3.1% | `make check-slvt`, run 010, `75c4274` |
-| Static IR drop | at most 3% per rail | 2.53% (17.7 mV) VDD, 2.13% VSS, fed at the M9 pins, 73.4 mW on the workload at TT | sign-off `ir`, `power`, run 010, `75c4274` |
-| DRC, LVS | clean | pass, in the 83 windows of 414 that the sign-off deck samples | sign-off `drc`, `lvs`, run 010, `75c4274` |
-| Electrical | slew 0.32 ns, every port buffered | 70 pins over at SS, 0.407 ns worst, on two scan-enable nets, before the ECO (missed); every port buffered | sign-off `electrical`, run 010, `75c4274` |
-| Scan shift | every chain | 9 chains, 10,422 flip-flops, no error on the final netlist | `make check-scan`, run 010, `75c4274` |
-| Four-state reset | no unknown control output | pass | `make check-4state`, run 010, `75c4274` |
-| Register file ports | positive slack at SS and FF | pass on every port | `make check-rf-slack`, run 010, `75c4274` |
+| Sustained rate | at most 14 cycles a tone | 13.33 cycles a tone (`FIGURE cycles_per_tone`) | sign-off `bench`, run 012, `e771e4a` |
+| Bit-exact results | every tone equal to the model | 15 of 15 bench items pass | sign-off `bench`, run 012, `e771e4a` |
+| Mutants | 85% of 30 and 70% of 20 caught | 93.3% and 100% (28 of 30, 20 of 20); 2 survivors explained in `runs/002-synthesized-form.rst` | sign-off `mutants`, run 012, `e771e4a` |
+| Line and branch coverage | 90% | 99.7% of lines, 99.3% of branches | sign-off `coverage`, run 012, `e771e4a` |
+| Planned size | about 50,000 cells | 79,789 cells after synthesis, 85,067 after the ECO (planned size corrected) | run 012, `83bf8d7` |
+| core_clk at SS with OCV | 941 ps, no negative slack | +12.8 ps setup at SS, +140.2 ps at TT, +196.9 ps at FF, in both modes | sign-off `slack`, run 012, `e771e4a` |
+| Hold | no negative slack at SS and FF | +13.0 ps at SS, +7.4 ps at TT, +3.2 ps at FF, on `scan_in[4]` | sign-off `slack`, run 012, `e771e4a` |
+| Outline and utilization | die at most 38,950 um2, 54% | 224.586 x 173.34 um (38,930 um2, pass); 53.5% of the scan netlist and SRAMs at freeze, 55.8% routed | sign-off `size`, `make check-clocks`, run 012, `e771e4a` |
+| Insertion delay, skew | at most 350 ps, 80 ps | 315.1 ps and 60.3 ps at SS, 214.9 ps and 42.6 ps at FF | `make check-clocks`, run 012, `e771e4a` |
+| Clock slew | at most 60 ps | 39.2 ps at TT | sign-off `clocks`, run 012, `e771e4a` |
+| SLVT share | at most 28% | 3.1% | `make check-slvt`, run 012, `e771e4a` |
+| Static IR drop | at most 3% per rail | 2.53% (17.7 mV) VDD, 2.13% VSS, fed at the M9 pins, 73.4 mW on the workload at TT | sign-off `ir`, `power`, run 012, `e771e4a` |
+| DRC, LVS | clean | pass; DRC in 187 of the 414 windows, over the default seed and seeds 2 and 3 | sign-off `drc`, `lvs`, run 012, `e771e4a` |
+| Electrical | slew 0.32 ns, every port buffered | 0.282 ns worst at SS, every port buffered | sign-off `electrical`, run 012, `e771e4a` |
+| Scan shift | every chain | 9 chains, 10,422 flip-flops, no error on the final netlist | `make check-scan`, run 012, `e771e4a` |
+| Four-state reset | no unknown control output | pass | `make check-4state`, run 012, `e771e4a` |
+| Register file ports | positive slack at SS and FF | pass on every port, least 118.9 ps setup at SS and 28.5 ps hold at FF (`views/rf_slack.txt`) | `make check-rf-slack`, `make rf-report`, run 012, `e771e4a` |
 
 ## RTL freeze
 
@@ -77,34 +75,31 @@ on it and pass.
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`, `doc/integration.rst`), the
 review table (`doc/design_review.rst`), the bit-exact reference model with its tests and vectors,
 the RTL at six contexts, the self-checking testbench, coverage and mutants, the constraints for
-both modes, scan stitching with buffered scan ports, and the flow from a clean checkout to a routed
-GDS with the designed floorplan, pins, power grid and clock tree. On run 010's routed database the
-sign-off command passed the lock, design, bench, size, structure, placement, coverage, grid,
-crossings, macros, equivalence, parasitics, corners, LVS, DRC, clocks, exceptions, constraints,
-SDC, power, routing, gate-level simulation, IR drop and mutant checks, and setup at every corner.
-The project's scan shift, four-state, SLVT, clock insertion and skew, and register-file checks
-passed at SS and FF.
+both modes, scan stitching with buffered scan ports, the flow from a clean checkout to a routed
+GDS with the designed floorplan, pins, power grid and clock tree, the timing ECO stage on the
+routed database, and the hand-off views. On run 012's ECO variant the sign-off command passed
+every check that applies (29), and `signoff/pending` is empty. The project's scan shift,
+four-state, SLVT, clock insertion and skew, and register-file checks passed at SS and FF.
 
-Open (`signoff/pending` lists each with its figure):
+Weaknesses and what was not checked:
 
-- Hold: -5.6 ps at SS and -5.0 ps at FF on one path from `scan_in[4]` to a register of the inverse
-  root, before the ECO.
-- Electrical: 70 pins over the 0.32 ns slew limit at SS (0.407 ns worst), all on two scan-enable
-  nets behind placement buffers with 81 and 68 loads, before the ECO. The flow's repair reads
-  these nets from placement estimates, and sign-off's extraction gives them more resistance.
-- The ECO stage (`make eco`) repairs both: on run 010 it split the two nets and added a hold buffer
-  (6 cells, 11 nets). Its route failed in run 009 because the repair session had extracted
-  parasitics into the database that it then routed, and the router read the extracted wires as
-  violations all over the die. Extraction now runs in a session of its own. On run 010 its route
-ran two passes over the die (one was asked for) and left no violation on a net that it routed,
-but the stage then stopped on nets that the router's own test found unrouted, not yet looked into
-(`runs/010-clock-branch-eco.rst`), so no ECO variant has a final report, GDS or sign-off run. `make signoff` still
-  signs off the base variant until an ECO variant has passed sign-off (`SIGNOFF_VARIANT=eco` runs
-  it).
-- The committed views (`views/`) are rebuilt from run 010's base variant and pass `make
-  check-views`. Run 010's own sign-off compared them with run 009's and failed its `rebuilt`
-  check; sign-off was not run again since.
-- Detailed routing takes 2.6 hours on 8 threads, with 21,668 violations after its first pass.
+- Hold has little margin at FF: +3.2 ps on `scan_in[4]` to a register of the inverse root, the
+  path that missed by 5.0 ps before the ECO. Its wire was extracted at a third of the
+  capacitance that the flow's estimates gave, so the hold repair after the tree left it alone
+  (`runs/011-clean-eco.rst`). The ECO repair buffers it. A hold budget for the scan inputs in
+  the flow's own constraints would let the tree stage's repair buffer it, but was not tried.
+- The ECO's detailed route is two passes of the router over the whole die (43 minutes in run
+  012), because its first pass leaves shorts on the split scan-enable nets. Its router check
+  flags 625 entries on unchanged nets of the routed database read back. They are taken as false
+  alarms because sign-off's drc finds none of those rules in the windows it checks. That was
+  measured in two windows only (`runs/010-clock-branch-eco.rst`).
+- DRC passed on 187 of the die's 414 windows: the 83 of the default seed and those of `--seed 2`
+  and `--seed 3` (`signoff run signoff/orinoco_qrd.toml --only drc --seed N --out DIR`; overlap
+  counted by `scripts/drc_windows.py`). The other 227 windows were not checked.
+- The SRAM has a typical view only. Its timing at SS and FF is derated by 10%, and the SRAM clock
+  advance that the tree aims for was calibrated from one measurement (run 010).
+- Detailed routing takes 1.35 hours on 8 threads of this machine (2.6 on the one of runs 010 and
+  011), with 21,668 violations after its first pass.
 - The sign-off tool reports two surviving mutants. One relabels contexts and is equivalent, so no
   test can catch it. The other removes the stop at all ones of a 32-bit counter. The testbench's
   run `test=counter_stop` catches it by depositing a count just below all ones, but the tool
@@ -112,10 +107,6 @@ but the stage then stopped on nets that the router's own test found unrouted, no
 - In the four-state simulation (`make check-4state`) the counter snapshot handshake stays unknown,
   because its registers have no reset by design. No control output is unknown, but the counters
   read 0 there.
-- DRC ran on the 83 windows of 414 that the sign-off command samples with its default seed, and
-  passed again on the 83 that `--seed 2` draws (`signoff run ... --only drc --seed 2`, run 010's
-  base GDS). How far the two draws overlap was not measured, and other seeds were not run.
-- Release 1.0 is not made.
 
 The block is flat, so there is no flat-timing-across-levels script.
 
@@ -130,16 +121,16 @@ checks that need only the sources (`lock,design,bench,coverage,mutants`), the fl
 placement, the floorplan check and `signoff run --early` on the placed database. The checks on the
 sources run beside the flow, with `CI_SOURCE_CORES` threads (4), and the floorplan check runs beside
 the early sign-off run. The flow to global placement keeps only about two cores busy and sets the
-time: 24.6 minutes, then 1.7 minutes of checks, against 11.3 minutes for the source checks on 3
-threads. CI therefore takes about 27 minutes on 8 cores, where it took 34 with every step in
-turn. The global placement stage alone takes 12 to 14 minutes of it. Other targets: `make bench` (the
+time. CI took 16.4 minutes on this machine (15 cores) for the commit before run 012's records,
+and about 27 minutes on the 8 cores of the machine of runs 010 and 011. The global placement
+stage is most of it. Other targets: `make bench` (the
 testbench with all its runs and `test=counter_stop`, about 2 minutes with its build),
 `make bench-counters` (that run alone), `make place`,
 `make check-floorplan`, `make picture`, `make vectors` (regenerates `tests/cases/` from the model),
 `make cts`, `make route`, `make final`, `make signoff` (the later stages, the whole sign-off run
-and then the project's own checks: about 4.7 hours on 8 threads in run 010, 2.6 of them in detailed
-routing), `make eco` (the timing ECO on the routed database, which writes the variant `eco`; its
-detailed route is two passes of the router over the die, about 90 minutes; `make signoff` runs it
+and then the project's own checks: about 3.7 hours on 8 threads in run 012, 1.35 of them in
+detailed routing), `make eco` (the timing ECO on the routed database, which writes the variant
+`eco`; its detailed route is two passes of the router over the die, 43 minutes in run 012; `make signoff` runs it
 and signs off the variant `eco`, and `SIGNOFF_VARIANT=base` signs off the routed database without
 it), `make test-eco-check` (the test of the
 ECO route's filter of router violations), `make integration-figures` (the figures that the
@@ -147,6 +138,12 @@ integration notes quote), `make check-own` (the project's own
 checks beside the sign-off command: four-state simulation, scan shift, clock insertion and skew,
 SLVT share and the register file's per-port slack), `make views` (the hand-off views) and
 `make layout-picture`.
+
+The sign-off holds the committed views to those that `make views` rebuilds, and a release run
+compares its figures with `runs/signoff.csv`, which only a run of its own may write. A release
+therefore takes three steps on one build: `make eco views`, then `make views-commit` and a
+commit, then `make signoff SIGNOFF_ARGS=--record` and, with the record committed, `signoff run
+signoff/orinoco_qrd.toml --release`.
 
 ## Tools
 
