@@ -8,7 +8,8 @@ is one flat ASAP7 macro with six `fakeram7_64x256` SRAMs and a register ring on 
 clock. Release 1.0 is signed off: run 012 took a clean checkout (`83bf8d7`) through synthesis,
 layout and the timing ECO stage to a routed GDS, and the sign-off command gave SIGNOFF PASS on it,
 first in a run that wrote the record and then with `--release` (`runs/012-signed-off.rst`). The
-project's own checks pass on the same database. The hand-off views in `views/` are run 012's.
+project's own checks pass on the same database. The hand-off views in `views/` are run 012's. The tag `v1.0` marks the commit that the release
+run judged (`6375abb`); the commits after it change documents only.
 
 ![Routed layout](runs/layout.png)
 
