@@ -8,8 +8,9 @@ is one flat ASAP7 macro with six `fakeram7_64x256` SRAMs and a register ring on 
 clock. Release 1.0 is signed off: run 012 took a clean checkout (`83bf8d7`) through synthesis,
 layout and the timing ECO stage to a routed GDS, and the sign-off command gave SIGNOFF PASS on it,
 first in a run that wrote the record and then with `--release` (`runs/012-signed-off.rst`). The
-project's own checks pass on the same database. The hand-off views in `views/` are run 012's. The tag `v1.0` marks the commit that the release
-run judged (`6375abb`); the commits after it change documents only.
+project's own checks pass on the same database. The hand-off views in `views/` are run 012's.
+The tag `v1.0` marks the commit that the release run judged (`6375abb`), and the commits after it
+change documents only.
 
 ![Routed layout](runs/layout.png)
 
@@ -155,6 +156,7 @@ The project needs, as installed on this machine:
 - Yosys with `read_slang`
 - Verilator 5 (testbench and unit tests) and Icarus Verilog 12 or later (four-state simulation)
 - Python 3.11 with NumPy (model, vectors, picture)
+- KLayout with its Python module (views check, layout picture, DRC window count)
 - a Tcl 8.6 shell, `tclsh` (the test of the ECO stage's check filter; `.ci/run` installs it)
 
 ## Layout of the repository
@@ -172,3 +174,4 @@ The project needs, as installed on this machine:
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | run table, run records and the layout picture |
+| `views/` | hand-off views: LEF abstract, Liberty models at SS and FF, register-file slack report |
