@@ -126,28 +126,29 @@ DRC windows
 -----------
 
 The sign-off deck checks 83 of the die's 414 windows, drawn by a seed. On the ECO variant's GDS
-it passed with the default seed and with ``--seed 2`` and ``--seed 3`` (``signoff run
-signoff/orinoco_qrd.toml --only drc --seed N --out DIR``, 612 and 597 s). The windows each run
-checked were compared by the tile that each window file's busiest layer centres on (23 x 18
-tiles, ``scripts/drc_windows.py``):
+it passed with the default seed and with seeds 2 to 7 (``signoff run signoff/orinoco_qrd.toml
+--only drc --seed N --out DIR``, 597 to 612 s alone for seeds 2 and 3, 1,143 to 1,159 s for
+seeds 4 to 7 run four at a time). The windows each run checked were compared by the tile that
+each window file's busiest layer centres on (23 x 18 tiles, ``scripts/drc_windows.py``):
 
 ==========================================  ==========
 Windows                                     Count
 ==========================================  ==========
-default seed, seed 2, seed 3, each          83
+each seed                                   83
 default seed and seed 2 in common           20
 default seed and seed 3 in common           29
 seed 2 and seed 3 in common                 21
-checked by at least one of the three        187 of 414
+checked by the default seed, 2 or 3         187 of 414
+checked by the default seed or 2 to 7       265 of 414
 ==========================================  ==========
 
-The draw favours windows that hold more wires, so the 227 windows that no seed reached are
+The draw favours windows that hold more wires, so the 149 windows that no seed reached are
 mostly the less crowded ones, but none of them was checked.
 
 What was not run or not checked
 -------------------------------
 
-- DRC in 227 of the die's 414 windows.
+- DRC in 149 of the die's 414 windows.
 - The ECO route's 625 router entries on unchanged nets were not looked at one by one. Like runs
   009 and 010's, they are taken for the router's false alarms on a routed database read back,
   because sign-off's drc found no marker in any window it checked.
