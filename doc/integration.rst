@@ -161,6 +161,12 @@ The block's own limit on core_clk insertion delay is 350 ps with at most 80 ps o
 without derates by ``make check-clocks``. Run 012 meets it, with the latest clock pin at 315.1 ps
 and 60.3 ps of skew at SS, and 214.9 ps and 42.6 ps at FF.
 
+Between its own registers the block meets hold at FF by 5.0 ps in run 012
+(``u_gram_array.assembly_done`` to ``u_gram_buf.g_load[12].load_select[0]``), after 8 ps of hold
+uncertainty and the OCV derates. The timing models hold no internal path, so only a flat timing
+run of the top sees these paths with your clock. Drive ``core_clk`` at least as fast as a BUFx2
+would, as the sign-off constraints assume. Hold inside the block was not timed flat with a top.
+
 Clock reference point
 ---------------------
 

@@ -133,5 +133,5 @@ unless a record says otherwise. A dash means the stage was not reached. Run 007'
      - 0
      - +13.0 (SS), +3.2 (FF)
      - 0 after 5 extra iterations
-     - 0 router violations on changed nets; 0 DRC markers in 265 of 414 windows over seven seeds
+     - 0 router violations on changed nets; 0 DRC markers in 286 of 414 windows over eleven seeds
      - 85,067 cells, 11,925 um2; 56.2% utilization

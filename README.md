@@ -42,7 +42,7 @@ signoff/orinoco_qrd.toml --release` at `6375abb`, which adds the record.
 | Clock slew | at most 60 ps | 39.2 ps at TT | sign-off `clocks`, run 012, `e771e4a` |
 | SLVT share | at most 28% | 3.1% | `make check-slvt`, run 012, `e771e4a` |
 | Static IR drop | at most 3% per rail | 2.53% (17.7 mV) VDD, 2.13% VSS, fed at the M9 pins, 73.4 mW on the workload at TT | sign-off `ir`, `power`, run 012, `e771e4a` |
-| DRC, LVS | clean | pass; DRC in 265 of the 414 windows, over the default seed and seeds 2 to 7 | sign-off `drc`, `lvs`, run 012, `e771e4a` |
+| DRC, LVS | clean | pass; DRC in 286 of the 414 windows, over the default seed and seeds 2 to 11 | sign-off `drc`, `lvs`, run 012, `e771e4a` |
 | Electrical | slew 0.32 ns, every port buffered | 0.282 ns worst at SS, every port buffered | sign-off `electrical`, run 012, `e771e4a` |
 | Scan shift | every chain | 9 chains, 10,422 flip-flops, no error on the final netlist | `make check-scan`, run 012, `e771e4a` |
 | Four-state reset | no unknown control output | pass | `make check-4state`, run 012, `e771e4a` |
@@ -92,12 +92,16 @@ Weaknesses and what was not checked:
   the flow's own constraints would let the tree stage's repair buffer it, but was not tried.
 - The ECO's detailed route is two passes of the router over the whole die (43 minutes in run
   012), because its first pass leaves shorts on the split scan-enable nets. Its router check
-  flags 625 entries on unchanged nets of the routed database read back. They are taken as false
-  alarms because sign-off's drc finds none of those rules in the windows it checks. That was
-  measured in two windows only (`runs/010-clock-branch-eco.rst`).
-- DRC passed on 265 of the die's 414 windows: the 83 of the default seed and those of seeds 2 to
-  7 (`signoff run signoff/orinoco_qrd.toml --only drc --seed N --out DIR`; overlap counted by
-  `scripts/drc_windows.py`). The other 149 windows were not checked.
+  flags 625 Metal Spacing entries on M1 and M2 on unchanged nets of the routed database read
+  back. They are taken as false alarms: 610 of them lie in windows that sign-off's drc checked,
+  and its deck has no marker of an M1 or M2 rule within 50 nm of any of them. The other 15 were
+  not checked (`runs/012/drc_windows.txt`).
+- DRC passed on 286 of the die's 414 windows: the 83 of the default seed and those of seeds 2 to
+  11 (`signoff run signoff/orinoco_qrd.toml --only drc --seed N --out DIR`; overlap counted by
+  `scripts/drc_windows.py`). The other 128 windows were not checked. The draw favours crowded
+  windows, so seeds 8 to 11 added only 21.
+- Between its own registers the block meets hold at FF by 5.0 ps. The timing models hold no
+  internal path, and the block was not timed flat inside a top.
 - The SRAM has a typical view only. Its timing at SS and FF is derated by 10%, and the SRAM clock
   advance that the tree aims for was calibrated from one measurement (run 010).
 - Detailed routing takes 1.35 hours on 8 threads of this machine (2.6 on the one of runs 010 and
