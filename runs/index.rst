@@ -135,3 +135,12 @@ unless a record says otherwise. A dash means the stage was not reached. Run 007'
      - 0 after 5 extra iterations
      - 0 router violations on changed nets; 0 DRC markers in 286 of 414 windows over eleven seeds
      - 85,067 cells, 11,925 um2; 56.2% utilization
+   * - 013 release rebuilt
+     - ``6375abb`` (``v1.0``)
+     - one ``make signoff`` from a clean checkout, then the release run: SIGNOFF PASS
+     - +12.8 (func, SS, sign-off)
+     - 0
+     - +13.0 (SS), +3.2 (FF)
+     - 0 after 5 extra iterations
+     - 0 router violations on changed nets; 0 DRC markers in 83 of 414 windows, shapes equal to run 012's
+     - 85,067 cells, 11,925 um2; 56.2% utilization

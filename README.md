@@ -10,7 +10,10 @@ layout and the timing ECO stage to a routed GDS, and the sign-off command gave S
 first in a run that wrote the record and then with `--release` (`runs/012-signed-off.rst`). The
 project's own checks pass on the same database. The hand-off views in `views/` are run 012's.
 The tag `v1.0` marks the commit that the release run judged (`6375abb`), and the commits after it
-change documents only.
+change documents and the DRC window script only. Run 013 took a clean clone of `v1.0` through one
+`make signoff FLOW_CORES=8 SIGNOFF_ARGS=--record` in 170 minutes, with SIGNOFF PASS, every own
+check passing and every figure equal to run 012's, and its release run passed too
+(`runs/013-release-rebuild.rst`).
 
 ![Routed layout](runs/layout.png)
 
@@ -26,7 +29,8 @@ the pins are drawn on their edges. Hold buffers are grey and the clock tree's ce
 Run 012 is a clean clone of `83bf8d7` with `make eco FLOW_CORES=8`, beside the locked limits.
 Its views were committed at `e771e4a`, and the clone at that commit ran `make signoff
 FLOW_CORES=8 SIGNOFF_ARGS=--record` on the ECO variant, and then `signoff run
-signoff/orinoco_qrd.toml --release` at `6375abb`, which adds the record.
+signoff/orinoco_qrd.toml --release` at `6375abb`, which adds the record. Run 013 rebuilt
+`6375abb` from a clean clone with one `make signoff` and gave every figure below again.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -90,8 +94,8 @@ Weaknesses and what was not checked:
   capacitance that the flow's estimates gave, so the hold repair after the tree left it alone
   (`runs/011-clean-eco.rst`). The ECO repair buffers it. A hold budget for the scan inputs in
   the flow's own constraints would let the tree stage's repair buffer it, but was not tried.
-- The ECO's detailed route is two passes of the router over the whole die (43 minutes in run
-  012), because its first pass leaves shorts on the split scan-enable nets. Its router check
+- The ECO's detailed route is two passes of the router over the whole die (28 to 43 minutes in
+  runs 012 and 013), because its first pass leaves shorts on the split scan-enable nets. Its router check
   flags 625 Metal Spacing entries on M1 and M2 on unchanged nets of the routed database read
   back. They are taken as false alarms: 610 of them lie in windows that sign-off's drc checked,
   and its deck has no marker of an M1 or M2 rule within 50 nm of any of them. The other 15 were
@@ -104,8 +108,8 @@ Weaknesses and what was not checked:
   internal path, and the block was not timed flat inside a top.
 - The SRAM has a typical view only. Its timing at SS and FF is derated by 10%, and the SRAM clock
   advance that the tree aims for was calibrated from one measurement (run 010).
-- Detailed routing takes 1.35 hours on 8 threads of this machine (2.6 on the one of runs 010 and
-  011), with 21,668 violations after its first pass.
+- Detailed routing takes 1.15 to 1.35 hours on 8 threads of this machine (runs 012 and 013),
+  and took 2.6 on the machine of runs 010 and 011, with 21,668 violations after its first pass.
 - The sign-off tool reports two surviving mutants. One relabels contexts and is equivalent, so no
   test can catch it. The other removes the stop at all ones of a 32-bit counter. The testbench's
   run `test=counter_stop` catches it by depositing a count just below all ones, but the tool
@@ -127,16 +131,18 @@ checks that need only the sources (`lock,design,bench,coverage,mutants`), the fl
 placement, the floorplan check and `signoff run --early` on the placed database. The checks on the
 sources run beside the flow, with `CI_SOURCE_CORES` threads (4), and the floorplan check runs beside
 the early sign-off run. The flow to global placement keeps only about two cores busy and sets the
-time. CI took 16.4 minutes on this machine (15 cores) for the commit before run 012's records,
-and about 27 minutes on the 8 cores of the machine of runs 010 and 011. The global placement
+time. CI took 11.9 minutes on this machine (15 cores) with an empty `HOME` for the commit before
+run 013's record, beside that run's release run, and about 27 minutes on the 8 cores of the
+machine of runs 010 and 011. The global placement
 stage is most of it. Other targets: `make bench` (the
 testbench with all its runs and `test=counter_stop`, about 2 minutes with its build),
 `make bench-counters` (that run alone), `make place`,
 `make check-floorplan`, `make picture`, `make vectors` (regenerates `tests/cases/` from the model),
 `make cts`, `make route`, `make final`, `make signoff` (the later stages, the whole sign-off run
-and then the project's own checks: about 3.7 hours on 8 threads in run 012, 1.35 of them in
-detailed routing), `make eco` (the timing ECO on the routed database, which writes the variant
-`eco`; its detailed route is two passes of the router over the die, 43 minutes in run 012; `make signoff` runs it
+and then the project's own checks: 2.8 hours on 8 threads from a clean checkout in run 013, 1.15
+of them in detailed routing), `make eco` (the timing ECO on the routed database, which writes the
+variant `eco`; its detailed route is two passes of the router over the die, 28 minutes in run
+013; `make signoff` runs it
 and signs off the variant `eco`, and `SIGNOFF_VARIANT=base` signs off the routed database without
 it), `make test-eco-check` (the test of the
 ECO route's filter of router violations), `make integration-figures` (the figures that the
@@ -146,10 +152,11 @@ SLVT share and the register file's per-port slack), `make views` (the hand-off v
 `make layout-picture`.
 
 The sign-off holds the committed views to those that `make views` rebuilds, and a release run
-compares its figures with `runs/signoff.csv`, which only a run of its own may write. A release
-therefore takes three steps on one build: `make eco views`, then `make views-commit` and a
-commit, then `make signoff SIGNOFF_ARGS=--record` and, with the record committed, `signoff run
-signoff/orinoco_qrd.toml --release`.
+compares its figures with `runs/signoff.csv`, which only a run of its own may write. With the
+views and the record committed, as at `v1.0`, one `make signoff` from a clean checkout passes
+(run 013). A change that moves the views takes three steps on one build: `make eco views`, then
+`make views-commit` and a commit, then `make signoff SIGNOFF_ARGS=--record` and, with the record
+committed, `signoff run signoff/orinoco_qrd.toml --release`.
 
 ## Tools
 
