@@ -144,3 +144,12 @@ unless a record says otherwise. A dash means the stage was not reached. Run 007'
      - 0 after 5 extra iterations
      - 0 router violations on changed nets; 0 DRC markers in 83 of 414 windows, shapes equal to run 012's
      - 85,067 cells, 11,925 um2; 56.2% utilization
+   * - 014 hold margin ECO
+     - ``6375abb`` (``v1.0``), ``ECO_HOLD_MARGIN=10``
+     - ECO route on run 013's base database; stopped on 4 violations on changed nets, not adopted
+     - +12.8 (func, SS, ECO's own extraction before repair)
+     - 0
+     - +10.0 (FF) in the ECO's repair, not measured after the route
+     - \-
+     - 629 router violations after 3 passes, 4 on changed nets; DRC not run
+     - 61 buffers added, against 6 in the release's ECO

@@ -93,7 +93,10 @@ Weaknesses and what was not checked:
   path that missed by 5.0 ps before the ECO. Its wire was extracted at a third of the
   capacitance that the flow's estimates gave, so the hold repair after the tree left it alone
   (`runs/011-clean-eco.rst`). The ECO repair buffers it. A hold budget for the scan inputs in
-  the flow's own constraints would let the tree stage's repair buffer it, but was not tried.
+  the flow's own constraints would let the tree stage's repair buffer it, but was not tried. An
+  ECO repair to 10 ps (run 014, `runs/014-hold-margin-eco.rst`) added 57 hold buffers, 32 of
+  them near the ring's pins on the south edge, and its route left a spacing violation there on a
+  changed net after three passes, so it was not adopted.
 - The ECO's detailed route is two passes of the router over the whole die (28 to 43 minutes in
   runs 012 and 013), because its first pass leaves shorts on the split scan-enable nets. Its router check
   flags 625 Metal Spacing entries on M1 and M2 on unchanged nets of the routed database read
