@@ -30,8 +30,9 @@ sign-off command   not one command             2 h 42 min
 own checks         not one command             2 h 50 min
 =================  ==========================  ==========================
 
-Run 012 shared the machine with DRC runs and a second build during its ECO route (42 minutes,
-against 28 here), so its times are longer.
+Every stage was faster than in run 012. During run 012's ECO route (42 minutes, against 28 here)
+the machine also ran a trial of the stage's tail on a copy of the database, and the cause of the
+difference in the earlier stages was not looked into.
 
 What was reproduced
 -------------------
