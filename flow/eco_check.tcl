@@ -58,3 +58,78 @@ proc eco_changed_violations { check_report changed_nets changed_report } {
   close $output_stream
   return [list [llength $entries] $hits]
 }
+
+# Nets named in a report's "srcs:" lines
+# Returns the sorted names after "net:", as the report writes them. A missing report
+# is an error.
+proc eco_violation_nets { report } {
+  if { ![file isfile $report] } {
+    error "eco_check: no report $report"
+  }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set names {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if { [string match "srcs:*" $line] } {
+      foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
+        if { [string match net:* $source] } {
+          dict set names [string range $source 4 end] 1
+        }
+      }
+    }
+  }
+  return [lsort [dict keys $names]]
+}
+
+# Guides of some nets from a guide file of the global router
+# The file holds, for each net, its name, a line "(", one line "xl yl xh yh LAYER" for
+# each guide and a line ")". Returns a dict from each name to its guide lines. A net
+# that the file lacks or gives no guides, a guide line of another form and a missing
+# file are errors.
+proc eco_base_guides { path names } {
+  if { ![file isfile $path] } {
+    error "eco_check: no guide file $path"
+  }
+  set wanted {}
+  foreach name $names {
+    dict set wanted $name 1
+  }
+  set found {}
+  set stream [open $path]
+  set name ""
+  set current ""
+  set lines {}
+  while { [dict size $found] < [dict size $wanted] && [gets $stream line] >= 0 } {
+    set text [string trim $line]
+    if { $current eq "" } {
+      if { $text eq "(" } {
+        if { [dict exists $wanted $name] } {
+          set current $name
+          set lines {}
+        } else {
+          set name ""
+        }
+      } elseif { $text ne "" && $text ne ")" } {
+        set name $text
+      }
+    } elseif { $text eq ")" } {
+      dict set found $current $lines
+      set current ""
+      set name ""
+    } elseif { [regexp {^-?\d+ -?\d+ -?\d+ -?\d+ \S+$} $text] } {
+      lappend lines $text
+    } else {
+      close $stream
+      error "eco_check: unparsed guide line of $current in $path: $text"
+    }
+  }
+  close $stream
+  foreach name $names {
+    if { ![dict exists $found $name] || [llength [dict get $found $name]] == 0 } {
+      error "eco_check: no guides of $name in $path"
+    }
+  }
+  return $found
+}
