@@ -56,3 +56,35 @@ The 10 ps margin is not adopted, and release 1.0 keeps the 5 ps ECO margin. A wi
 need the hold buffers for the ring's holding registers kept out of the pin region on the south
 edge, or more router passes in the ECO stage, and then a new release with its own views. Sign-off
 was not run on this database, so its slack at sign-off is not known.
+
+Cleanup round, first form
+-------------------------
+
+The ECO's route step then gained cleanup rounds (``flow/eco_route.tcl``): the nets named in a
+violation that touches a routed net, unchanged neighbours too, lose their wires and are routed
+again, the unchanged ones from the flow's own guides (``base/route.guide``). It ran once on this
+run's repaired database, with the step's then two router passes and one pass a round::
+
+   make -C $FLOW_HOME DESIGN_CONFIG=flow/config.mk WORK_HOME=DIR FLOW_VARIANT=eco \
+        QRD_ECO_HOLD_MARGIN=10 ... run RUN_SCRIPT=flow/eco_route.tcl
+
+======================  ==============  ======================  ========================
+Step                    Time            Violations after        On the nets routed
+======================  ==============  ======================  ========================
+Route, 2 passes         26.8 minutes    848, 633                8 (6 Recheck, 2 Short)
+Cleanup round 1, 1 pass 13.4 minutes    1,305                   55
+======================  ==============  ======================  ========================
+
+Round 1 took four nets: the hold buffer's ``net15911``, the slew buffer's
+``eco_slew_buffer_1_net`` (named only by the router's Recheck markers), and the two unchanged
+neighbours ``net9130`` (a buffered net of 40 AND-gate inputs in the bottom rows) and
+``u_ring_node.count[110]``. A single pass routes them roughly, as the step's own first pass does
+(it leaves some 200 violations that its later passes clear): 21 of the 55 are on the slew
+buffer's net alone, and six are between ``net9130`` and a leaf net of the ring clock. The second
+round would have routed 20 nets, 16 of them unchanged, among them four clock nets, and was stopped
+by hand when it started. The router's report after the round also counts the Metal Spacing
+entries on M1 and M2 that lie on unchanged nets twice (404 and 847, against 202 and 423 after the
+route); they are the router check's own findings on the base database (``runs/012-signed-off.rst``).
+
+What changed for run 015: three router passes in the route (the third cleared the Recheck
+markers above), and three passes a cleanup round.
