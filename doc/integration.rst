@@ -165,7 +165,13 @@ Between its own registers the block meets hold at FF by 5.0 ps in run 012
 (``u_gram_array.assembly_done`` to ``u_gram_buf.g_load[12].load_select[0]``), after 8 ps of hold
 uncertainty and the OCV derates. The timing models hold no internal path, so only a flat timing
 run of the top sees these paths with your clock. Drive ``core_clk`` at least as fast as a BUFx2
-would, as the sign-off constraints assume. Hold inside the block was not timed flat with a top.
+would, as the sign-off constraints assume. Timed flat in a top of two instances, with each clock
+fed from a BUFx16f root through a BUFx12f leaf for each instance and 20 fF on each leaf net,
+the worst internal hold is the same as alone: 5.0 ps at FF and 14.1 ps at SS in mode func, in
+run 013 (``make flat-top-hold``, ``runs/013/flat_top_hold.txt``). The top's buffers there are
+common to the launch and the capture of every path inside an instance, so they take no margin. A
+top that times with more hold uncertainty or wider derates than the block's (8 ps, and 5% early
+and late) loses the difference from these figures.
 
 Clock reference point
 ---------------------

@@ -158,7 +158,7 @@ puts "eco: repair may not pick [llength $barred] masters without stored access p
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-set hold_margin [expr { [env_var_exists_and_non_empty QRD_ECO_HOLD_MARGIN] ? $::env(QRD_ECO_HOLD_MARGIN) : 10 }]
+set hold_margin [expr { [env_var_exists_and_non_empty QRD_ECO_HOLD_MARGIN] ? $::env(QRD_ECO_HOLD_MARGIN) : 5 }]
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -65,12 +65,8 @@ final: route
 # sets the detailed router's threads alone. QRD_ECO_SPEF_SLOW and QRD_ECO_SPEF_FAST,
 # set in the environment, give the repair sign-off's parasitics in place of its own
 # extraction.
-# ECO_HOLD_MARGIN is the hold slack in ps that the ECO repairs to at both corners: 10,
-# because a top that times the block flat reads hold inside it 4 to 6 ps worse than the
-# block alone (the sign-off command's help, topic closing, section asap7 at 20,000
-# cells and more), and the Liberty models can't show the top a path inside the block.
 ECO_ROUTE_THREADS ?= $(FLOW_CORES)
-ECO_HOLD_MARGIN   ?= 10
+ECO_HOLD_MARGIN   ?= 5
 FLOW_ECO           = $(FLOW_WORK)/results/asap7/orinoco_qrd/eco
 
 ORFS_ECO = QRD_ECO_BASE=$(FLOW_RESULTS) QRD_ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \

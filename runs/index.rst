@@ -153,3 +153,12 @@ unless a record says otherwise. A dash means the stage was not reached. Run 007'
      - \-
      - 629 router violations after 3 passes, 4 on changed nets; DRC not run
      - 61 buffers added, against 6 in the release's ECO
+   * - 015 hold margin ECO, cleanup rounds
+     - ``6eb54c1`` (``ECO_HOLD_MARGIN`` 10, three passes, cleanup rounds)
+     - clean clone through ``make eco``; the ECO route stopped on 4 violations on changed nets after the route and two cleanup rounds, not adopted
+     - +12.8 (func, SS, ECO's own extraction before repair)
+     - 0
+     - +10.0 (FF) in the ECO's repair, not measured after the route
+     - 0 after 5 extra iterations
+     - 629 router violations after 3 passes, 4 on changed nets, the same 4 after each cleanup round; DRC not run
+     - 61 buffers added, against 6 in the release's ECO

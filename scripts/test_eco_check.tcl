@@ -23,39 +23,11 @@ foreach {name expected} {
     incr failures
   }
 }
-# Nets of a report's violations, and guides from a global router's guide file
-foreach {name script expected} {
-  changed.rpt {llength [eco_violation_nets [file join $cases changed.rpt]]} 5
-  missing.rpt {eco_violation_nets [file join $cases missing.rpt]} error
-  base.guide {
-    set escaped {u_gram_buf.bank_read_data\[889\]}
-    set guides [eco_base_guides [file join $cases base.guide] [list net9130 $escaped]]
-    list [llength [dict get $guides net9130]] [llength [dict get $guides $escaped]]
-  } {3 1}
-  base.guide:absent {eco_base_guides [file join $cases base.guide] {net9130 absent_net}} error
-  base.guide:empty {eco_base_guides [file join $cases base.guide] {empty_net}} error
-  unparsed.guide {eco_base_guides [file join $cases unparsed.guide] {net9130}} error
-  missing.guide {eco_base_guides [file join $cases missing.guide] {net9130}} error
-} {
-  set result [catch $script value]
-  set got [expr { $result ? "error" : $value }]
-  if { $got eq $expected } {
-    puts "ok    $name: $got"
-  } else {
-    puts "FAIL  $name: got $got, expected $expected"
-    incr failures
-  }
-}
 if { [info exists ::env(QRD_EXPECT_FAIL)] } {
   # A deliberately wrong expectation, to see the test fail
   set got [lindex [eco_changed_violations [file join $cases changed.rpt] {} [file join $build changed.out]] 1]
   if { $got != 2 } {
     puts "FAIL  changed.rpt with no changed nets: got $got, expected 2"
-    incr failures
-  }
-  set got [catch { eco_base_guides [file join $cases base.guide] {_000000_} }]
-  if { $got != 1 } {
-    puts "FAIL  base.guide with _000000_: got guides, expected an error"
     incr failures
   }
 }

@@ -10,7 +10,8 @@ layout and the timing ECO stage to a routed GDS, and the sign-off command gave S
 first in a run that wrote the record and then with `--release` (`runs/012-signed-off.rst`). The
 project's own checks pass on the same database. The hand-off views in `views/` are run 012's.
 The tag `v1.0` marks the commit that the release run judged (`6375abb`), and the commits after it
-change documents and the DRC window script only. Run 013 took a clean clone of `v1.0` through one
+change documents and add two scripts that only measure (the DRC windows that seeds share, and hold
+timed flat in a top); `flow/`, the constraints and the views are as at `v1.0`. Run 013 took a clean clone of `v1.0` through one
 `make signoff FLOW_CORES=8 SIGNOFF_ARGS=--record` in 170 minutes, with SIGNOFF PASS, every own
 check passing and every figure equal to run 012's, and its release run passed too
 (`runs/013-release-rebuild.rst`).
@@ -94,9 +95,12 @@ Weaknesses and what was not checked:
   capacitance that the flow's estimates gave, so the hold repair after the tree left it alone
   (`runs/011-clean-eco.rst`). The ECO repair buffers it. A hold budget for the scan inputs in
   the flow's own constraints would let the tree stage's repair buffer it, but was not tried. An
-  ECO repair to 10 ps (run 014, `runs/014-hold-margin-eco.rst`) added 57 hold buffers, 32 of
-  them near the ring's pins on the south edge, and its route left a spacing violation there on a
-  changed net after three passes, so it was not adopted.
+  ECO repair to 10 ps (runs 014 and 015, `runs/014-hold-margin-eco.rst`,
+  `runs/015-hold-margin-cleanup.rst`) added 57 hold buffers, 32 of them near the ring's pins on
+  the south edge, and its route left one spot on M2 between a new hold buffer's output and the
+  input of the cell in the row below. A third router pass and two cleanup rounds, which routed
+  both nets again, left it in the same place, which points to the pins' access points that the
+  ECO's cells take from their twins. It was not adopted, and release 1.0 keeps 5 ps.
 - The ECO's detailed route is two passes of the router over the whole die (28 to 43 minutes in
   runs 012 and 013), because its first pass leaves shorts on the split scan-enable nets. Its router check
   flags 625 Metal Spacing entries on M1 and M2 on unchanged nets of the routed database read
@@ -108,7 +112,11 @@ Weaknesses and what was not checked:
   `scripts/drc_windows.py`). The other 128 windows were not checked. The draw favours crowded
   windows, so seeds 8 to 11 added only 21.
 - Between its own registers the block meets hold at FF by 5.0 ps. The timing models hold no
-  internal path, and the block was not timed flat inside a top.
+  internal path. Timed flat in a top of two instances, each clock fed from a BUFx16f root through
+  a BUFx12f leaf for each instance (`make flat-top-hold`, `runs/013/flat_top_hold.txt`), the
+  worst internal hold is the same 5.0 ps at FF and 14.1 ps at SS in mode `func`, since those
+  buffers are common to both ends of every path inside an instance. A top with wires on its
+  tree, or its own uncertainty and derates, was not timed.
 - The SRAM has a typical view only. Its timing at SS and FF is derated by 10%, and the SRAM clock
   advance that the tree aims for was calibrated from one measurement (run 010).
 - Detailed routing takes 1.15 to 1.35 hours on 8 threads of this machine (runs 012 and 013),
@@ -149,7 +157,9 @@ variant `eco`; its detailed route is two passes of the router over the die, 28 m
 and signs off the variant `eco`, and `SIGNOFF_VARIANT=base` signs off the routed database without
 it), `make test-eco-check` (the test of the
 ECO route's filter of router violations), `make integration-figures` (the figures that the
-integration notes quote), `make check-own` (the project's own
+integration notes quote), `make flat-top-hold FLAT_TOP_RUN=NNN` (the worst hold inside the block
+at SS and FF in both modes, alone and flat in a top of two instances, from the sign-off
+command's parasitics), `make check-own` (the project's own
 checks beside the sign-off command: four-state simulation, scan shift, clock insertion and skew,
 SLVT share and the register file's per-port slack), `make views` (the hand-off views) and
 `make layout-picture`.
