@@ -126,10 +126,12 @@ DRC windows
 -----------
 
 The sign-off deck checks 83 of the die's 414 windows, drawn by a seed. On the ECO variant's GDS
-it passed with the default seed and with seeds 2 to 11 (``signoff run signoff/orinoco_qrd.toml
+it passed with the default seed and with seeds 2 to 15 (``signoff run signoff/orinoco_qrd.toml
 --only drc --seed N --out DIR``, 597 to 612 s alone for seeds 2 and 3, 1,143 to 1,159 s for
 seeds 4 to 7 run four at a time, and 3,287 to 3,466 s for seeds 8 to 11 run four at a time with
-one core each, beside another run's detailed routing). The windows each run checked were
+one core each, beside another run's detailed routing; seeds 12 to 15, run later on the same GDS
+in the same way, took 2,325 to 2,355 s, beside another run's ECO route for their first half
+hour). The windows each run checked were
 compared by the tile that each window file's busiest layer centres on (23 x 18 tiles,
 ``scripts/drc_windows.py``, output in ``runs/012/drc_windows.txt``):
 
@@ -143,30 +145,32 @@ seed 2 and seed 3 in common                 21
 checked by the default seed, 2 or 3         187 of 414
 checked by the default seed or 2 to 7       265 of 414
 checked by the default seed or 2 to 11      286 of 414
+checked by the default seed or 2 to 15      301 of 414
 ==========================================  ==========
 
-The draw favours windows that hold more wires, so the 128 windows that no seed reached are
-mostly the less crowded ones, but none of them was checked. Four more seeds added only 21
-windows.
+The draw favours windows that hold more wires, so the 113 windows that no seed reached are
+mostly the less crowded ones, but none of them was checked. Seeds 8 to 11 added only 21 windows,
+and seeds 12 to 15 only 15.
 
 The same script placed the 625 entries of the ECO route's router check (``6_eco_drc.rpt``, all
-Metal Spacing) on the tiles. 610 of them lie in windows that the deck checked, and no marker of
+Metal Spacing) on the tiles. 620 of them lie in windows that the deck checked (610 before seeds
+12 to 15), and no marker of
 an M1 or M2 rule lies within 50 nm of any of them, including the rules that the deck leaves
 unjudged as stock:
 
 =====  =======  ======================  =====================  ==========================
 Layer  Entries  In checked windows      Windows checked        With a marker of its layer
 =====  =======  ======================  =====================  ==========================
-M1     202      196                     72 of 76               0
-M2     423      414                     94 of 99               0
+M1     202      200                     74 of 76               0
+M2     423      420                     97 of 99               0
 =====  =======  ======================  =====================  ==========================
 
 What was not run or not checked
 -------------------------------
 
-- DRC in 128 of the die's 414 windows.
+- DRC in 113 of the die's 414 windows.
 - The ECO route's 625 router entries on unchanged nets were not looked at one by one. They are
   taken for the router's false alarms on a routed database read back, because the deck finds no
-  marker of their layers at the 610 that lie in checked windows. The other 15 were not checked.
+  marker of their layers at the 620 that lie in checked windows. The other 5 were not checked.
 - The hold margin of the scan inputs in the flow's own constraints, which would let the tree
   stage's repair buffer ``scan_in[4]``, was not tried.

@@ -133,7 +133,7 @@ unless a record says otherwise. A dash means the stage was not reached. Run 007'
      - 0
      - +13.0 (SS), +3.2 (FF)
      - 0 after 5 extra iterations
-     - 0 router violations on changed nets; 0 DRC markers in 286 of 414 windows over eleven seeds
+     - 0 router violations on changed nets; 0 DRC markers in 301 of 414 windows over fifteen seeds
      - 85,067 cells, 11,925 um2; 56.2% utilization
    * - 013 release rebuilt
      - ``6375abb`` (``v1.0``)

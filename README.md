@@ -47,7 +47,7 @@ signoff/orinoco_qrd.toml --release` at `6375abb`, which adds the record. Run 013
 | Clock slew | at most 60 ps | 39.2 ps at TT | sign-off `clocks`, run 012, `e771e4a` |
 | SLVT share | at most 28% | 3.1% | `make check-slvt`, run 012, `e771e4a` |
 | Static IR drop | at most 3% per rail | 2.53% (17.7 mV) VDD, 2.13% VSS, fed at the M9 pins, 73.4 mW on the workload at TT | sign-off `ir`, `power`, run 012, `e771e4a` |
-| DRC, LVS | clean | pass; DRC in 286 of the 414 windows, over the default seed and seeds 2 to 11 | sign-off `drc`, `lvs`, run 012, `e771e4a` |
+| DRC, LVS | clean | pass; DRC in 301 of the 414 windows, over the default seed and seeds 2 to 15 | sign-off `drc`, `lvs`, run 012, `e771e4a` |
 | Electrical | slew 0.32 ns, every port buffered | 0.282 ns worst at SS, every port buffered | sign-off `electrical`, run 012, `e771e4a` |
 | Scan shift | every chain | 9 chains, 10,422 flip-flops, no error on the final netlist | `make check-scan`, run 012, `e771e4a` |
 | Four-state reset | no unknown control output | pass | `make check-4state`, run 012, `e771e4a` |
@@ -104,13 +104,13 @@ Weaknesses and what was not checked:
 - The ECO's detailed route is two passes of the router over the whole die (28 to 43 minutes in
   runs 012 and 013), because its first pass leaves shorts on the split scan-enable nets. Its router check
   flags 625 Metal Spacing entries on M1 and M2 on unchanged nets of the routed database read
-  back. They are taken as false alarms: 610 of them lie in windows that sign-off's drc checked,
-  and its deck has no marker of an M1 or M2 rule within 50 nm of any of them. The other 15 were
+  back. They are taken as false alarms: 620 of them lie in windows that sign-off's drc checked,
+  and its deck has no marker of an M1 or M2 rule within 50 nm of any of them. The other 5 were
   not checked (`runs/012/drc_windows.txt`).
-- DRC passed on 286 of the die's 414 windows: the 83 of the default seed and those of seeds 2 to
-  11 (`signoff run signoff/orinoco_qrd.toml --only drc --seed N --out DIR`; overlap counted by
-  `scripts/drc_windows.py`). The other 128 windows were not checked. The draw favours crowded
-  windows, so seeds 8 to 11 added only 21.
+- DRC passed on 301 of the die's 414 windows: the 83 of the default seed and those of seeds 2 to
+  15 (`signoff run signoff/orinoco_qrd.toml --only drc --seed N --out DIR`; overlap counted by
+  `scripts/drc_windows.py`). The other 113 windows were not checked. The draw favours crowded
+  windows, so seeds 8 to 11 added only 21 and seeds 12 to 15 only 15.
 - Between its own registers the block meets hold at FF by 5.0 ps. The timing models hold no
   internal path. Timed flat in a top of two instances, each clock fed from a BUFx16f root through
   a BUFx12f leaf for each instance (`make flat-top-hold`, `runs/013/flat_top_hold.txt`), the
@@ -119,7 +119,8 @@ Weaknesses and what was not checked:
   tree, or its own uncertainty and derates, was not timed.
 - The SRAM has a typical view only. Its timing at SS and FF is derated by 10%, and the SRAM clock
   advance that the tree aims for was calibrated from one measurement (run 010).
-- Detailed routing takes 1.15 to 1.35 hours on 8 threads of this machine (runs 012 and 013),
+- Detailed routing takes 0.87 to 1.35 hours on 8 threads of this machine (runs 012, 013 and
+  015; 0.87 in run 015, with nothing else running),
   and took 2.6 on the machine of runs 010 and 011, with 21,668 violations after its first pass.
 - The sign-off tool reports two surviving mutants. One relabels contexts and is equivalent, so no
   test can catch it. The other removes the stop at all ones of a 32-bit counter. The testbench's
@@ -142,8 +143,8 @@ checks that need only the sources (`lock,design,bench,coverage,mutants`), the fl
 placement, the floorplan check and `signoff run --early` on the placed database. The checks on the
 sources run beside the flow, with `CI_SOURCE_CORES` threads (4), and the floorplan check runs beside
 the early sign-off run. The flow to global placement keeps only about two cores busy and sets the
-time. CI took 11.9 minutes on this machine (15 cores) with an empty `HOME` for the commit before
-run 013's record, beside that run's release run, and about 27 minutes on the 8 cores of the
+time. CI took 9.0 minutes on this machine (15 cores) with an empty `HOME` for the commit of run
+015's record, beside four DRC runs of one core each in its first minutes, and about 27 minutes on the 8 cores of the
 machine of runs 010 and 011. The global placement
 stage is most of it. Other targets: `make bench` (the
 testbench with all its runs and `test=counter_stop`, about 2 minutes with its build),
