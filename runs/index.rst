@@ -162,3 +162,12 @@ unless a record says otherwise. A dash means the stage was not reached. Run 007'
      - 0 after 5 extra iterations
      - 629 router violations after 3 passes, 4 on changed nets, the same 4 after each cleanup round; DRC not run
      - 61 buffers added, against 6 in the release's ECO
+   * - 016 power breakdown of release 1.0
+     - ``6375abb`` (``v1.0``)
+     - clean clone through ``make eco``, then sign-off's power run alone
+     - +12.8 (func, SS, ECO stage's report)
+     - 0
+     - +2.9 (FF, ECO stage's report)
+     - 0
+     - 0 router violations
+     - 52.4 mW of design power, 73.4 mW with the assumed SRAM power

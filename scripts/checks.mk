@@ -108,3 +108,48 @@ flat-top-hold:
 	done; done; done
 	mv $(FLAT_TOP_REPORT).part $(FLAT_TOP_REPORT)
 	@echo "hold of run $(FLAT_TOP_RUN), alone and flat, in $(FLAT_TOP_REPORT)"
+
+# Power estimate after the clock tree, from the testbench's workload run on the netlist
+# scripts/power_sim.py runs the workload on the database's netlist and dumps the whole run,
+# from which the steady window is cut. For each dump, openroad gives the typical corner's power
+# by class and by instance, power_units.py sums the instances by unit and clock_gates.py tables
+# the clock gates. POWER_SPEF replaces the parasitics estimated from the placement.
+POWER_ODB     ?= $(FLOW_RESULTS)/4_cts.odb
+POWER_SPEF    ?=
+POWER_BUILD   ?= $(CURDIR)/build/power
+POWER_WINDOW  ?= both
+POWER_THREADS ?= 4
+POWER_WINDOWS  = $(if $(filter both,$(POWER_WINDOW)),run steady,$(POWER_WINDOW))
+
+.PHONY: power-estimate power-units
+power-estimate:
+	$(PYTHON) scripts/power_sim.py --odb $(POWER_ODB) --build $(POWER_BUILD)/sim --flow-home $(FLOW_HOME) \
+	  --window $(POWER_WINDOW) --threads $(POWER_THREADS)
+	for window in $(POWER_WINDOWS); do \
+	  mkdir -p $(POWER_BUILD)/$$window; \
+	  QRD_ODB=$(POWER_ODB) QRD_SPEF=$(POWER_SPEF) QRD_VCD=$(POWER_BUILD)/sim/$$window.vcd QRD_VCD_SCOPE=power_bench/dut \
+	  QRD_REPORT=$(POWER_BUILD)/$$window/classes.txt QRD_INSTANCES=$(POWER_BUILD)/$$window/instances.tsv \
+	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit -threads $(POWER_THREADS) scripts/power_estimate.tcl \
+	  > $(POWER_BUILD)/$$window/power_estimate.log 2>&1 \
+	  || { tail -n 5 $(POWER_BUILD)/$$window/power_estimate.log; exit 1; }; \
+	  grep -E '^power_estimate|^  (total|sequential|combinational|clock|macro|pad) ' $(POWER_BUILD)/$$window/power_estimate.log; \
+	  $(PYTHON) scripts/power_units.py --netlist $(POWER_BUILD)/sim/netlist.v --table $(POWER_BUILD)/$$window/instances.tsv \
+	    --out $(POWER_BUILD)/$$window/units.txt --title "Power by unit of $(POWER_ODB), $$window dump" || exit 1; \
+	  $(PYTHON) scripts/clock_gates.py --netlist $(POWER_BUILD)/sim/netlist.v --vcd $(POWER_BUILD)/sim/$$window.vcd \
+	    --scope power_bench.dut --out $(POWER_BUILD)/$$window/clock_gates.txt \
+	    --title "Clock gates of $(POWER_ODB), $$window dump" || exit 1; \
+	done
+	@echo "power estimate of $(POWER_ODB) in $(POWER_BUILD)"
+
+# The same sum by unit for another per-instance table, such as sign-off's, on its own netlist
+power-units:
+	$(if $(POWER_TABLE),,$(error set POWER_TABLE to a per-instance power table))
+	$(if $(POWER_NETLIST),,$(error set POWER_NETLIST to the netlist of the same database))
+	$(PYTHON) scripts/power_units.py --netlist $(POWER_NETLIST) --table $(POWER_TABLE)
+
+# Clock tree stage figures: buffers added by the tree stage and the densest 10 um squares
+TREE_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+
+.PHONY: tree-figures
+tree-figures:
+	QRD_ODB=$(TREE_ODB) $(CHECK_OPENROAD) scripts/tree_figures.tcl

@@ -162,8 +162,12 @@ integration notes quote), `make flat-top-hold FLAT_TOP_RUN=NNN` (the worst hold 
 at SS and FF in both modes, alone and flat in a top of two instances, from the sign-off
 command's parasitics), `make check-own` (the project's own
 checks beside the sign-off command: four-state simulation, scan shift, clock insertion and skew,
-SLVT share and the register file's per-port slack), `make views` (the hand-off views) and
-`make layout-picture`.
+SLVT share and the register file's per-port slack), `make power-estimate POWER_ODB=...` (the
+workload simulated on a database's netlist and its power at TT by class, unit and clock gate,
+about 10 minutes after a 6-minute build; `POWER_SPEF` gives routed parasitics), `make power-units
+POWER_TABLE=... POWER_NETLIST=...` (the sign-off command's per-instance power table summed by
+unit), `make tree-figures TREE_ODB=...` (the buffers that the tree stage added and the densest
+10 um squares), `make views` (the hand-off views) and `make layout-picture`.
 
 The sign-off holds the committed views to those that `make views` rebuilds, and a release run
 compares its figures with `runs/signoff.csv`, which only a run of its own may write. With the
