@@ -3,6 +3,7 @@
 module gram_buf (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   input  logic         gram_valid,
   output logic         gram_ready,
@@ -54,12 +55,13 @@ module gram_buf (
 
   // Banks, one instance each so that the macros are u_bank[0..3].u_ram
   sram_64x256 u_bank [BANKS-1:0] (
-    .clk   (clk),
-    .ce    (bank_enable),
-    .we    (bank_write),
-    .addr  (bank_address),
-    .wdata (gram_word),
-    .rdata (bank_read_data)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_enable),
+    .we      (bank_write),
+    .addr    (bank_address),
+    .wdata   (gram_word),
+    .rdata   (bank_read_data)
   );
 
   // Pointers and fill level

@@ -134,6 +134,7 @@ module orinoco_qrd #(
   gram_buf u_gram_buf (
     .clk        (core_clk),
     .reset      (core_reset),
+    .scan_en    (scan_en),
     .gram_valid (gram_valid),
     .gram_ready (gram_ready),
     .gram_word  (gram_word),
@@ -166,6 +167,7 @@ module orinoco_qrd #(
   r_buf u_r_buf (
     .clk       (core_clk),
     .reset     (core_reset),
+    .scan_en   (scan_en),
     .r_reserve (r_reserve),
     .r_space   (r_space),
     .r_write   (r_write),

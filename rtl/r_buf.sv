@@ -3,6 +3,7 @@
 module r_buf (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   input  logic         r_reserve,
   output logic         r_space,
@@ -55,12 +56,13 @@ module r_buf (
     assign bank_addr[b] = bank_we[b] ? write_pointer[6:1] : read_pointer[6:1];
 
     sram_64x256 u_bank (
-      .clk   (clk),
-      .ce    (bank_ce[b]),
-      .we    (bank_we[b]),
-      .addr  (bank_addr[b]),
-      .wdata (r_word),
-      .rdata (bank_rdata[b])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (bank_ce[b]),
+      .we      (bank_we[b]),
+      .addr    (bank_addr[b]),
+      .wdata   (r_word),
+      .rdata   (bank_rdata[b])
     );
   end
 

@@ -94,6 +94,7 @@ module back_tb;
   r_buf u_r_buf (
     .clk       (core_clk),
     .reset     (core_reset),
+    .scan_en   (1'b0),
     .r_reserve (r_reserve),
     .r_space   (r_space),
     .r_write   (r_write),

@@ -98,6 +98,7 @@ module front_tb;
   gram_buf u_gram_buf (
     .clk        (clk),
     .reset      (reset),
+    .scan_en    (1'b0),
     .gram_valid (gram_valid),
     .gram_ready (gram_ready),
     .gram_word  (gram_word),

@@ -9,6 +9,7 @@ seed=${SEED:-1}
 
 sources=(
   "$root/rtl/fakeram7_64x256.sv"
+  "$root/rtl/clock_gate.sv"
   "$root/rtl/sram_64x256.sv"
   "$root/rtl/sync_2ff.sv"
   "$root/rtl/reset_sync.sv"

@@ -211,7 +211,7 @@ echo "== build"
 rtl="$repo/rtl"
 verilator --binary --timing -j 2 -Wall -Wno-fatal --assert -O2 \
   --top-module front_tb -Mdir obj \
-  "$rtl/fakeram7_64x256.sv" "$rtl/sram_64x256.sv" "$rtl/reset_sync.sv" \
+  "$rtl/fakeram7_64x256.sv" "$rtl/clock_gate.sv" "$rtl/sram_64x256.sv" "$rtl/reset_sync.sv" \
   "$rtl/stream_in.sv" "$rtl/gram_array.sv" "$rtl/gram_buf.sv" \
   "$repo/tb_unit/front_tb.sv" > build.log 2>&1 || { tail -30 build.log; echo "0 passed, 1 failed"; exit 1; }
 
