@@ -104,6 +104,18 @@ set_output_delay {*}$core_ref -min 0 $core_scan_out
 set_output_delay {*}$ring_ref -max $ring_scan [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_ref -min 0 [get_ports {scan_out[8]}]
 
+# Scan input hold budget, flow mode only
+# The flow's repair sees each scan input 15 ps earlier than sign-off does. Its wire
+# along the south edge extracts at about a third of the estimated capacitance: on
+# scan_in[4] the tree stage read +22.2 ps of hold at FF and sign-off -5.0 ps. The
+# repair works to its 15 ps margin, so the rest of the 27.2 ps gap, 12.2 ps, needs a
+# budget, and 15 ps leaves about 3 ps at sign-off.
+if {$mode eq "flow"} {
+    set scan_hold_budget 15
+    set_input_delay {*}$core_ref -min -$scan_hold_budget $core_scan_in
+    set_input_delay {*}$ring_ref -min -$scan_hold_budget [get_ports {scan_in[8]}]
+}
+
 # Reset pins
 # Each reset pin is asynchronous and enters only its two-stage synchroniser. It gets
 # a zero input delay so that its path has an arrival for the bound below.

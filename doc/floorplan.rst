@@ -59,17 +59,20 @@ and SRAM clock pin at SS and FF. The tree is built in three parts by ``flow/pre_
   within 40 um, each behind a BUFx12f placed on the gate nearest the cluster's centroid, and the
   clusters of one region (at most six within 60 um) share a BUFx24 root. A region nearer a trunk
   buffer than the trunk's end takes its root beside that buffer. The tree builder builds the tree
-  behind each gate. One more BUFx24 root drives a BUFx16f beside each SRAM clock pin, because an
-  SRAM clock pin loads a buffer far more than a register does.
+  behind each gate. One more BUFx24 root drives, through a buffer for each side and each column
+  of SRAMs, a BUFx4 leaf beside each SRAM clock pin. The leaf drives the SRAM's own clock gate,
+  which stands between the leaf and the pin and becomes ICGx6p67DC SLVT, because the 25 fF
+  SRAM clock pin loads a gate far more than a register does.
 * After the tree, each group (the ungated branch, each SRAM, and the registers behind each gate)
   is delayed at its root by a short chain of BUFx4 buffers, so that its mean latency meets that of
-  the latest group. Three rounds add only the whole steps that fit below that target, and a fourth
-  adds one smaller buffer (BUFx12f, BUFx4f or BUFx5) where a group is still short by about half a
-  step or more.
+  the latest group. An SRAM group is measured at the SRAM clock pin, through its gate, and aimed
+  15 ps ahead of the latest register group (``QRD_SRAM_CLOCK_ADVANCE``). Three rounds add only
+  the whole steps that fit below that target, and a fourth adds one smaller buffer (BUFx12f,
+  BUFx4f or BUFx5) where a group is still short by about half a step or more.
 
 The tree builder gave the clock gates a tree of four levels and balanced it against the registers
 with delay buffers, which cost 453 ps of insertion and 129 ps of skew at SS (run 005). Trunk and
 tree buffers and clock gates may be SLVT and count in the SLVT share, while flip-flops, hold
-buffers and taps stay LVT. The SRAM clock pins are taken off the clock net before the tree builder
-runs, so that it does not build a macro tree of its own for them. ``make check-clocks`` measures
-insertion delay and skew.
+buffers and taps stay LVT. The SRAM clock gates are taken off the clock net before the tree
+builder runs, so that neither the gates' tree nor the tree builder takes them. ``make
+check-clocks`` measures insertion delay and skew.

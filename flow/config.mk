@@ -57,7 +57,13 @@ export IO_PLACER_V      = M5
 # Global placement
 export PLACE_DENSITY    = 0.55
 export GPL_TIMING_DRIVEN     = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# Routability mode is off. Its congestion estimate read 1.47 on release 1.0's
+# placement, which then routed with no global-route overflow, and it never reached
+# its target. Release 1.0 kept the placement from the start of that mode only because
+# the placer reverted to it on a divergence. With the SRAM clock gates added, the mode
+# ran 42 rounds of cell inflation instead, which spread gated register groups across
+# the die and raised wire length from 438,000 to 732,000 um.
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
@@ -111,6 +117,11 @@ export CTS_BUF_LIST     = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75
 # 257.6 to 271.4 ps with global-route parasitics, registers at 292.6 to 349.7 ps:
 # 92 ps of skew, of which the registers alone make 57. Aimed 30 ps later, the SRAMs
 # fall within the registers' spread.
+# The groups are measured at the SRAM clock pins, behind the SRAM clock gates. A gate's
+# enable is checked at its clock pin, which runs about 30 ps ahead of the SRAM pin at SS,
+# so the advance also comes out of the enable's setup slack: the worst gate kept 13.4 ps
+# after the tree. The advance stays at 15 ps, because the worst register hold at FF is
+# still on an SRAM data input (5.8 ps after the tree).
 export QRD_SRAM_CLOCK_ADVANCE = 15
 
 # Final report

@@ -80,8 +80,8 @@ estimate_parasitics -placement
 
 # Collect the clock pins below a tree net
 # The walk follows buffers and inverters and stops at clock gates, which start
-# groups of their own.
-proc tree_sinks { net } {
+# groups of their own. An SRAM group is walked through its gate to the SRAM pin.
+proc tree_sinks { net {through_gates 0} } {
   set sinks {}
   set pending [list $net]
   while { [llength $pending] } {
@@ -95,6 +95,11 @@ proc tree_sinks { net } {
       set master [[$inst getMaster] getName]
       if { [regexp {^(BUF|INV|HB)} $master] } {
         set output [[$inst findITerm Y] getNet]
+        if { $output ne "NULL" } {
+          lappend pending $output
+        }
+      } elseif { $through_gates && [string match ICG* $master] } {
+        set output [[$inst findITerm GCLK] getNet]
         if { $output ne "NULL" } {
           lappend pending $output
         }
@@ -135,13 +140,14 @@ proc delay_group { block pin_iterm count {cell BUFx4_ASAP7_75t_SL} } {
 # gate arrive later than the ungated ones by the gate and its own tree. The latest
 # register group sets the target, and every other group is delayed at its root to
 # meet it: the ungated registers at the trunk's register branch, each SRAM at its
-# own buffer and each gated group at its clock gate's clock pin.
+# leaf buffer ahead of its clock gate, and each gated group at its clock gate's
+# clock pin.
 set groups {}
 set registers_buffer [$block findInst core_clk_registers_buffer]
 dict set groups [$registers_buffer findITerm A] [tree_sinks [$block findNet core_clk_registers]]
 foreach inst [$block getInsts] {
   if { [string match core_clk_sram_*_buffer [$inst getName]] } {
-    dict set groups [$inst findITerm A] [tree_sinks [[$inst findITerm Y] getNet]]
+    dict set groups [$inst findITerm A] [tree_sinks [[$inst findITerm Y] getNet] 1]
   }
 }
 foreach inst [$block getInsts] {
@@ -230,3 +236,19 @@ foreach pin_iterm $sram_groups {
 
 repair_timing_helper
 detailed_placement
+
+# Report the SRAM gates' enable slack
+# An SRAM gate's clock pin runs ahead of the registers that launch its enable by the
+# SRAM advance and the gate's own delay, and the enable comes through a few levels
+# of bank selection, so its setup check is printed.
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if { $gated eq "NULL" || [$gated getNet] eq "NULL" ||
+       ![string match core_clk_sram_*_gated [[$gated getNet] getName]] } {
+    continue
+  }
+  set enable [sta::find_pin "[$inst getName]/ENA"]
+  puts [format "post_cts: SRAM clock gate %s, enable setup slack %.1f ps" [$inst getName] \
+    [get_property $enable slack_max]]
+}

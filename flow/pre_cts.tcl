@@ -5,11 +5,14 @@
 # on M5, which has 19.
 set_wire_rc -clock -layer M5
 
-# Take the SRAM clock pins off the tree builder
-# Left on, they get a macro tree of their own that arrives far from the registers'
-# tree. The trunk below gives them a branch of their own.
+# Take the SRAM clock gates off the tree builder
+# Each SRAM clock pin sits behind a clock gate of its own on core_clk. Left on, the
+# gates would join the gates' tree and the SRAMs get a macro tree that arrives far
+# from the registers' tree. Each gate instead comes off core_clk and hangs on the
+# SRAM branch built below, beside its SRAM clock pin.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set root_net [[$block findBTerm core_clk] getNet]
 set sram_pins {}
 set sram_points {}
 foreach inst [$block getInsts] {
@@ -17,16 +20,31 @@ foreach inst [$block getInsts] {
     continue
   }
   set pin [$inst findITerm clk]
-  set net [$pin getNet]
-  if { $net eq "NULL" || [$net getName] ne [[[$block findBTerm core_clk] getNet] getName] } {
-    error "pre_cts: [$inst getName] is not clocked by core_clk"
+  set gated [$pin getNet]
+  set gate ""
+  set loads 0
+  if { $gated ne "NULL" } {
+    foreach iterm [$gated getITerms] {
+      if { [$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+        set gate [$iterm getInst]
+      } elseif { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
   }
-  lappend sram_pins $pin
+  if { $gate eq "" || [[$gate findITerm CLK] getNet] eq "NULL" ||
+       [[[$gate findITerm CLK] getNet] getName] ne [$root_net getName] } {
+    error "pre_cts: [$inst getName] is not clocked by core_clk through a clock gate"
+  }
+  if { $loads != 1 } {
+    error "pre_cts: the clock gate [$gate getName] of [$inst getName] drives $loads clock pins"
+  }
+  lappend sram_pins [list $pin $gate]
   lassign [$pin getAvgXY] found x y
-  lappend sram_points [list [$net getName] $x $y]
-  $pin disconnect
+  lappend sram_points [list $x $y]
+  [$gate findITerm CLK] disconnect
 }
-puts "pre_cts: took [llength $sram_pins] SRAM clock pins off the clock net"
+puts "pre_cts: took [llength $sram_pins] SRAM clock gates off the clock net"
 
 # Remove clock gates whose enable is tied high
 # Synthesis can fold a gate's enable logic to 1 after the gate was inferred. Such a gate
@@ -96,7 +114,6 @@ foreach port_name {core_clk ring_clk} {
 
 # Find the centroid of the core_clk registers
 # A clock gate counts with the registers behind it, and each SRAM once.
-set root_net [[$block findBTerm core_clk] getNet]
 proc register_points { net } {
   set points {}
   foreach iterm [$net getITerms] {
@@ -113,12 +130,7 @@ proc register_points { net } {
   }
   return $points
 }
-set points [register_points $root_net]
-foreach entry $sram_points {
-  if { [lindex $entry 0] eq [$root_net getName] } {
-    lappend points [lrange $entry 1 2]
-  }
-}
+set points [concat [register_points $root_net] $sram_points]
 set sum_x 0.0
 set sum_y 0.0
 foreach point $points {
@@ -169,7 +181,9 @@ set port_box [[$block findBTerm core_clk] getBBox]
 set start_x [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }]
 set start_y [expr { [[$block getCoreArea] yMin] + $dbu }]
 set length [expr { (abs($center_x - $start_x) + abs($center_y - $start_y)) / double($dbu) }]
-set segments [expr { max(1, int(ceil($length / 90.0))) }]
+# The count is rounded to the nearest, because rounding up added a fourth buffer and
+# about 30 ps of insertion delay when the trunk grew from 179 to 184 um.
+set segments [expr { max(1, int(round($length / 90.0))) }]
 
 set gate_pins {}
 set register_pins {}
@@ -400,10 +414,10 @@ puts "pre_cts: clock gates' tree of $index cluster buffers on $root_index roots 
 
 # Give each SRAM a branch of its own
 # An SRAM clock pin loads a buffer far more than a register does. Hung on a leaf of
-# the register tree, the SRAMs arrived 30 to 70 ps after the registers, so each gets
-# a BUFx16f beside its pin, all driven from a root buffer at the trunk's end, and
-# post_cts.tcl balances each as a group of its own.
-# The clock pin sits at the top corner of the SRAM's pin edge. The buffer goes out of
+# the register tree, the SRAMs arrived 30 to 70 ps after the registers, so each SRAM's
+# clock gate stands beside its pin on a leaf buffer of its own, all driven from a root
+# buffer at the trunk's end, and post_cts.tcl balances each as a group of its own.
+# The clock pin sits at the top corner of the SRAM's pin edge. The gate goes out of
 # the macro sideways, past the pin edge, at the pin's height. Pushed below the macro,
 # as add_buffer does for other buffers, a branch buffer of an upper SRAM ended below
 # the SRAM under it, 50 um from its pin (run 009): that last net took 46 to 103 ps of
@@ -429,11 +443,11 @@ proc clear_sideways { block x y } {
   return [list $x $y]
 }
 
-proc beside_sram_pin { block pin } {
+proc beside_sram_pin { block pin {gap 3} } {
   set dbu [$block getDbUnitsPerMicron]
   set box [[$pin getInst] getBBox]
   lassign [$pin getAvgXY] found x y
-  set gap [expr { 3 * $dbu }]
+  set gap [expr { $gap * $dbu }]
   if { $x - [$box xMin] < [$box xMax] - $x } {
     set x [expr { [$box xMin] - $gap - 2 * $dbu }]
   } else {
@@ -444,12 +458,12 @@ proc beside_sram_pin { block pin } {
   set y [expr { max([$core yMin], min($y, [$core yMax] - $dbu)) }]
   return [list $x $y]
 }
-# The branch buffers stand beside the pins, up to 100 um from the trunk's end, and
+# The branch's leaves stand beside the pins, up to 100 um from the trunk's end, and
 # one net to all six left 168 to 204 ps of slew at their inputs at TT with global-
 # route parasitics (limit 60). The branch is therefore a small tree: the root at the
 # trunk's end drives a buffer for each side of the trunk, halfway to that side's
 # SRAMs, each side buffer drives a buffer for each column of SRAMs on its side, and
-# each column buffer drives the branch buffers of its column. (With the side buffers
+# each column buffer drives the leaf buffers of its column. (With the side buffers
 # at their columns, the root's net reached 113 ps of slew at TT on the placement's
 # estimate.) Its nets are named core_clk_srams*, and flow/pre_global_route.tcl
 # routes them with the trunk.
@@ -457,12 +471,22 @@ set srams_net [odb::dbNet_create $block core_clk_srams]
 $srams_net setSigType CLOCK
 add_buffer $block core_clk_srams $root_master [expr { $center_x + $offset }] \
   [expr { $center_y + $offset }] $input $srams_net
-set sram_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set columns {}
-foreach pin $sram_pins {
+foreach entry $sram_pins {
+  lassign $entry pin gate
   lassign [beside_sram_pin $block $pin] x y
-  dict lappend columns [expr { int(round($x / double($dbu))) }] [list $pin $x $y]
+  dict lappend columns [expr { int(round($x / double($dbu))) }] [list $pin $x $y $gate]
 }
+
+# Size the SRAM gates and their leaves
+# The SRAM clock pin is 25 fF, about fifty register clock pins. ICGx6p67DC drives it
+# with about 31 ps of slew at TT and 46 ps at SS, below the tree's worst clock slew
+# of 39 ps at TT. ICGx5 gives 42 ps at TT, and the ICGx1 that synthesis maps 325 ps
+# at SS. The DC gates cost 6 fF on the clock pin and some 20 ps more of enable setup
+# at SS. A BUFx4 leaf drives that pin 4 um away at about 17 ps of slew, and loads
+# the column net with 0.6 fF where a BUFx16f took 2.5.
+set sram_gate_master [[ord::get_db] findMaster ICGx6p67DC_ASAP7_75t_SL]
+set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set sides {}
 dict for {column members} $columns {
   dict lappend sides [expr { $column * $dbu < $center_x ? "west" : "east" }] $column
@@ -496,16 +520,25 @@ dict for {side side_columns} $sides {
     add_buffer $block core_clk_srams_column_$column $trunk_master [expr { $column * $dbu }] \
       [expr { $sum_y / [llength $members] }] $side_net $column_net 0
     foreach member $members {
-      lassign $member pin x y
+      lassign $member pin x y gate
       set net [odb::dbNet_create $block core_clk_sram_$index]
       $net setSigType CLOCK
-      add_buffer $block core_clk_sram_$index $sram_master $x $y $column_net $net 0
-      $pin connect $net
+      lassign [beside_sram_pin $block $pin 7] leaf_x leaf_y
+      add_buffer $block core_clk_sram_$index $leaf_master $leaf_x $leaf_y $column_net $net 0
+
+      # Move the gate beside the pin, on the leaf
+      $gate swapMaster $sram_gate_master
+      $gate setLocation [expr { int($x) }] [expr { int($y) }]
+      $gate setPlacementStatus PLACED
+      [$gate findITerm CLK] connect $net
+      set gated [$pin getNet]
+      $gated rename core_clk_sram_${index}_gated
+      $gated setSigType CLOCK
       incr index
     }
   }
 }
-puts "pre_cts: $index SRAM clock pins on core_clk_srams, in [dict size $columns] columns on [dict size $sides] sides"
+puts "pre_cts: $index SRAM clock gates on core_clk_srams, in [dict size $columns] columns on [dict size $sides] sides"
 
 # Give the tree builder the nets below the trunk
 # With a list of nets the trunk stays as built. Every net behind a clock gate is

@@ -9,7 +9,7 @@ CHECK_CHAINS  ?= $(FLOW_REPORTS)/scan_chains.rpt
 CHECK_THREADS ?= 2
 CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
-.PHONY: check-own check-4state check-scan check-clocks check-slvt check-rf-slack rf-report integration-figures
+.PHONY: check-own check-4state check-scan check-clocks check-slvt check-rf-slack rf-report integration-figures hold-margin
 
 # Run every check, and fail at the end if any failed
 check-own:
@@ -34,6 +34,16 @@ check-clocks:
 	QRD_ODB=$(CHECK_CTS_ODB) QRD_SPEF=$(if $(filter $(CHECK_CTS_ODB),$(CHECK_ODB)),$(wildcard $(CHECK_SPEF))) \
 	QRD_THREADS=$(CHECK_THREADS) QRD_BUILD=$(CHECK_BUILD)/clocks FLOW_HOME=$(FLOW_HOME) \
 	$(CHECK_OPENROAD) scripts/check_clocks.tcl
+
+# hold margin at FF of every scan input and between registers, in func and shift
+# HOLD_ODB may name another database, such as 4_cts.odb, whose parasitics are then
+# estimated unless HOLD_SPEF names them (HOLD_ODB=missing.odb fails)
+HOLD_ODB  ?= $(CHECK_ODB)
+HOLD_SPEF ?= $(if $(filter $(HOLD_ODB),$(CHECK_ODB)),$(CHECK_SPEF))
+
+hold-margin:
+	QRD_ODB=$(HOLD_ODB) QRD_SPEF=$(HOLD_SPEF) QRD_THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	$(CHECK_OPENROAD) scripts/hold_margin.tcl
 
 # SLVT share of the standard cells (QRD_SLVT_LIMIT_PCT=0 fails on any SLVT cell)
 check-slvt:

@@ -162,7 +162,9 @@ integration notes quote), `make flat-top-hold FLAT_TOP_RUN=NNN` (the worst hold 
 at SS and FF in both modes, alone and flat in a top of two instances, from the sign-off
 command's parasitics), `make check-own` (the project's own
 checks beside the sign-off command: four-state simulation, scan shift, clock insertion and skew,
-SLVT share and the register file's per-port slack), `make power-estimate POWER_ODB=...` (the
+SLVT share and the register file's per-port slack), `make hold-margin` (the hold margin at FF of
+every scan input and between registers, in func and shift, from a database and its parasitics or
+their estimate, for example `HOLD_ODB=.../4_cts.odb`), `make power-estimate POWER_ODB=...` (the
 workload simulated on a database's netlist and its power at TT by class, unit and clock gate,
 about 10 minutes after a 6-minute build; `POWER_SPEF` gives routed parasitics), `make power-units
 POWER_TABLE=... POWER_NETLIST=...` (the sign-off command's per-instance power table summed by
