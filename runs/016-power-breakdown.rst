@@ -76,6 +76,24 @@ tone. Counted from a tone's first input handshake to its last output handshake, 
 flight in 97.7% of the cycles. The block is busy for nearly the whole run, so a recovery measured
 on it is not one that only helps an idle block.
 
+``make toggle-rates`` (``scripts/toggle_rates.py``) counts transitions in the dump of the
+gate-level workload run below, per core_clk cycle, over the whole run (``runs/016/toggle_rates.txt``).
+
+===============  ======  =========  ======  ========  =====
+Unit             Flops   Flop rate  Nets    Net rate  Quiet
+===============  ======  =========  ======  ========  =====
+factorization    3,930   0.133      39,842  0.124     1.4%
+Gram array       1,734   0.143      18,334  0.239     0.5%
+register file    1,908   0.028      9,488   0.053     1.4%
+channel input    978     0.042      1,455   0.081     2.8%
+clock tree                          1,939   1.208     0
+===============  ======  =========  ======  ========  =====
+
+Quiet nets never toggle. The clock tree's 989 free-running core_clk nets toggle twice a cycle and
+its 914 gated nets 0.39 times. The busiest registers are the factorization's delay lines
+(``diag_delay``, 192 bits at 0.19; ``pivot_delay``, 160 at 0.20; ``row_delay``, 256 at 0.12),
+its ``stage_perm`` (140 at 0.26) and the Gram array's operands and sums (0.26 to 0.33).
+
 Clock gates
 -----------
 

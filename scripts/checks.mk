@@ -163,3 +163,18 @@ TREE_ODB ?= $(FLOW_RESULTS)/4_cts.odb
 .PHONY: tree-figures
 tree-figures:
 	QRD_ODB=$(TREE_ODB) $(CHECK_OPENROAD) scripts/tree_figures.tcl
+
+# Toggle rates by unit and the busiest flop groups, from a netlist's VCD of power-estimate
+TOGGLE_NETLIST   ?= $(POWER_BUILD)/sim/netlist.v
+TOGGLE_VCD       ?= $(POWER_BUILD)/sim/steady.vcd
+TOGGLE_SCOPE     ?= power_bench.dut
+TOGGLE_PERIOD_NS ?= 0.941
+TOGGLE_JOBS      ?= 3
+TOGGLE_REPORT    ?= $(POWER_BUILD)/toggle_rates.txt
+
+.PHONY: toggle-rates
+toggle-rates:
+	mkdir -p $(dir $(TOGGLE_REPORT))
+	$(PYTHON) scripts/toggle_rates.py --netlist $(TOGGLE_NETLIST) --vcd $(TOGGLE_VCD) --scope $(TOGGLE_SCOPE) \
+	  --period-ns $(TOGGLE_PERIOD_NS) --jobs $(TOGGLE_JOBS) --out $(TOGGLE_REPORT) \
+	  --title "Toggle rates of $(TOGGLE_NETLIST), dump $(TOGGLE_VCD)"
