@@ -171,3 +171,12 @@ unless a record says otherwise. A dash means the stage was not reached. Run 007'
      - 0
      - 0 router violations
      - 52.4 mW of design power, 73.4 mW with the assumed SRAM power
+   * - 017 SRAM clock gates
+     - ``c79cd39`` (flow files), trial clone
+     - clock tree and global route, judged there; detailed route stopped
+     - -3.6 (flow mode, after the tree's repair)
+     - \-
+     - +15.0 (flow's repair, SS and FF)
+     - 0
+     - \-
+     - 85,272 cells after the tree; 36.73 mW estimated after the tree against 53.11 mW for release 1.0
