@@ -4,7 +4,8 @@ orinoco-qrd design review
 The plan was reviewed before design work began, by reading it against the requirements. Each
 finding below came with a concrete failing case. The plan was then corrected, and the table
 records the case, its severity, the fix, and the test or run that covers it. A second reading
-of the corrected plan found the cases S1 to S3 at the end.
+of the corrected plan found the cases S1 to S3, and a reading of release 1.1's SRAM clock gates
+the cases T1 to T3, at the end.
 
 The last column names the check as it stands in the repository. Where a check still misses its
 limit, the column says so, and ``signoff/pending`` lists the miss with its figure.
@@ -162,3 +163,44 @@ Second review
        both resets, so a reset never disturbs the handshake, and it converges from any start
        state. No wait after the reset is needed.
      - bench run ``test=snapshot``; ring-domain assertion in ``rtl/ring_node.sv``
+
+Release 1.1 review
+------------------
+
+The SRAM clock gates of release 1.1 were read against the requirements and worked through read,
+write, bank conflict, reset during an access, scan shift and capture, a four-state start and the
+gate-level simulation's latch rule. No case changes what the block does. The findings are about
+documents and checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The comment on ``QRD_SRAM_CLOCK_ADVANCE`` in ``flow/config.mk`` quoted 13.4 ps of enable
+       setup and 5.8 ps of SRAM input hold from a trial placement that was not kept, against
+       143.5 ps and a least register hold of 11.3 ps at FF in run 017.
+     - low
+     - The comment quotes run 017.
+     - ``runs/017-sram-clock-gates.rst``
+   * - T2
+     - In mode ``shift`` each SRAM gate's test enable is held at 1. ``make hold-margin`` finds no
+       rising clock edge behind a gate held open that way, so a check that relies on it can
+       lose the SRAM pins in that mode without saying so.
+     - low
+     - ``make hold-margin`` lists every scan input whose path it cannot time as untimed. The
+       sign-off command's ``constrained`` and ``slack`` checks time mode ``shift`` on their own.
+     - sign-off ``constrained`` and ``slack`` in mode ``shift``
+   * - T3
+     - The specification did not say that a scan shift clocks every SRAM and can write it with
+       whatever the chains hold.
+     - low
+     - ``doc/spec.rst`` (Memories) states it, and that both resets, which a shift needs anyway,
+       empty both buffers before any word is read.
+     - bench run ``test=core_reset`` (core resets with words left in both buffers)
+

@@ -168,7 +168,13 @@ Memories
 
 All six SRAMs are ``fakeram7_64x256``: 64 words of 256 bits, single port, with read data 218 ps
 after the clock. Each is instantiated once through the wrapper ``sram_64x256``, whose simulation
-model ``rtl/fakeram7_64x256.sv`` stands in for the platform's empty model. The platform's Liberty
+model ``rtl/fakeram7_64x256.sv`` stands in for the platform's empty model. The wrapper puts a clock
+gate in front of the memory, enabled by its chip enable and, like every clock gate, by ``scan_en``
+on its test enable, because the memory's view charges its clock pin's energy on every edge,
+enabled or not. A bank then sees a clock edge only in a cycle that accesses it, and its read data
+holds between reads as before. During a scan shift every bank is clocked and can be written with
+whatever the chains hold, so the memories' contents after a shift are undefined. Both resets,
+which a shift needs anyway, empty both buffers, and no word is read before it is written. The platform's Liberty
 view is typical only, so timing to it carries a 10% derate and figures that rest on it are
 estimates.
 

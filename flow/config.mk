@@ -119,9 +119,9 @@ export CTS_BUF_LIST     = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75
 # fall within the registers' spread.
 # The groups are measured at the SRAM clock pins, behind the SRAM clock gates. A gate's
 # enable is checked at its clock pin, which runs about 30 ps ahead of the SRAM pin at SS,
-# so the advance also comes out of the enable's setup slack: the worst gate kept 13.4 ps
-# after the tree. The advance stays at 15 ps, because the worst register hold at FF is
-# still on an SRAM data input (5.8 ps after the tree).
+# so the advance also comes out of the enable's setup slack, of which the gates kept 143.5
+# to 318.9 ps after the tree (run 017). The advance stays at 15 ps for the SRAM inputs'
+# hold at FF, which it was set for.
 export QRD_SRAM_CLOCK_ADVANCE = 15
 
 # Final report
