@@ -180,3 +180,12 @@ unless a record says otherwise. A dash means the stage was not reached. Run 007'
      - 0
      - \-
      - 85,272 cells after the tree; 36.73 mW estimated after the tree against 53.11 mW for release 1.0
+   * - 018 first release build of 1.1
+     - ``c79cd39``
+     - clean clone through detailed routing (0 violations); the ECO stage stopped on 123 router violations of changed nets after adding 339 buffers
+     - -6.9 (func, SS, ECO stage's extraction before repair)
+     - -0.039
+     - -6.2 (FF, 121 endpoints, before repair)
+     - 0
+     - 714 router violations after the ECO route, 123 on changed nets
+     - 36.08 mW of design power, 57.08 mW with the assumed SRAM power (routed, before the ECO stage)
