@@ -43,12 +43,12 @@ end-of-line keep-outs), so the stage stopped, as it must.
 
 The slew misses are the Gram buffer's read selection. Each ``AO22x1`` that merges the banks'
 read data for one bit of a ``g_load`` group now drives about 52 um of wire to its
-``group_word`` register (380 ps of slew at SS on the worst pin), and the one-hot
+``group_word`` register (up to 357 ps of slew at SS at its output, against 320 ps), and the one-hot
 ``load_select`` copies drive up to 54 um. These cells sit in the channel between the two
 columns of Gram SRAMs, which holds the densest 10 um squares after the tree (97.7% and 93.6%).
 With routability-driven placement off (run 017), the placer packed that channel and pushed the
-registers out of it. The repair after the tree worked on the placement's estimate and did not
-see these slews. The hold misses are between gated register groups at routed parasitics,
+registers out of it. The repair after the tree, which works on the placement's estimate, left
+these nets unbuffered. The hold misses are between gated register groups at routed parasitics,
 mostly ``u_r_buf.out_word`` from the fetch registers and ``u_ring_node.hold_count``.
 
 Next

@@ -9,12 +9,23 @@ clock. Release 1.0 is signed off: run 012 took a clean checkout (`83bf8d7`) thro
 layout and the timing ECO stage to a routed GDS, and the sign-off command gave SIGNOFF PASS on it,
 first in a run that wrote the record and then with `--release` (`runs/012-signed-off.rst`). The
 project's own checks pass on the same database. The hand-off views in `views/` are run 012's.
-The tag `v1.0` marks the commit that the release run judged (`6375abb`), and the commits after it
-change documents and add two scripts that only measure (the DRC windows that seeds share, and hold
-timed flat in a top); `flow/`, the constraints and the views are as at `v1.0`. Run 013 took a clean clone of `v1.0` through one
-`make signoff FLOW_CORES=8 SIGNOFF_ARGS=--record` in 170 minutes, with SIGNOFF PASS, every own
-check passing and every figure equal to run 012's, and its release run passed too
-(`runs/013-release-rebuild.rst`).
+The tag `v1.0` marks the commit that the release run judged (`6375abb`). Run 013 took a clean
+clone of `v1.0` through one `make signoff FLOW_CORES=8 SIGNOFF_ARGS=--record` in 170 minutes,
+with SIGNOFF PASS, every own check passing and every figure equal to run 012's, and its release
+run passed too (`runs/013-release-rebuild.rst`). To build release 1.0, check out its tag (or
+`6375abb`) in a clean clone beside the locked files and run `make signoff FLOW_CORES=8`.
+
+Release 1.1, which recovers power at the same clock, function, throughput and outline, is in
+progress on `main` and not signed off. Each SRAM now sits behind a clock gate enabled by its
+access (`runs/017-sram-clock-gates.rst`), which the power breakdown of release 1.0 called for
+(`runs/016-power-breakdown.rst`: 34% of the design's power went to the SRAMs' clock pins). Its
+first release build (run 018, `c79cd39`) routed clean and the sign-off command's power run gave
+36.08 mW of design power against 52.43 mW for release 1.0 (target 42.0 mW), with 311.9 ps of
+insertion and 49.0 ps of skew at SS. Its ECO stage then had to add 339 buffers, for slew in the
+packed channel between the Gram SRAMs and for hold, and stopped on router violations of the nets
+it changed (`runs/018-release-1-1-build.rst`). Until 1.1 is released, the views in `views/` and
+the record in `runs/signoff.csv` are release 1.0's, so `make signoff` on `main` fails the
+sign-off command's `rebuilt` check, and the targets table below is release 1.0's.
 
 ![Routed layout](runs/layout.png)
 
@@ -90,6 +101,20 @@ four-state, SLVT, clock insertion and skew, and register-file checks passed at S
 
 Weaknesses and what was not checked:
 
+- Release 1.1 is not signed off (run 018). Its ECO stage failed, and its views, DRC, LVS,
+  slack at sign-off and the project's own checks were not run. The design's power of 36.08 mW is
+  from the routed database before the ECO stage.
+- With routability-driven placement off (run 017), the channel between the Gram SRAM columns
+  packs to 97.7% in its densest 10 um square, and 79 nets there and elsewhere miss the slew limit
+  on routed parasitics (run 018).
+- In the clock gates' tree, a root buffer can drive a long net to a far cluster: after the tree of
+  run 017, 55 ps of wire and 168 ps of slew at SS (M5 estimate) ahead of `u_factor.r_word`. The
+  routed tree met its limits in run 018.
+- `make hold-margin` cannot time, in mode `shift`, a scan input whose first flip-flop is behind a
+  clock gate, and lists it as untimed.
+- Power candidates left untried: clock gating of the factorization's pipeline (3,422 flip-flops
+  that no gate covers, 32% of 1.1's design power with its logic) and operand isolation in the Gram
+  array (20%).
 - Hold has little margin at FF: +3.2 ps on `scan_in[4]` to a register of the inverse root, the
   path that missed by 5.0 ps before the ECO. Its wire was extracted at a third of the
   capacitance that the flow's estimates gave, so the hold repair after the tree left it alone
