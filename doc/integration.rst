@@ -130,8 +130,9 @@ Feed the block at its M9 straps. If your M9 mesh has the same 20 um pitch, place
 so that its straps fall on your straps of the same net.
 
 The block's static IR drop is analysed with ideal supplies at the M9 pins. Its budget is 3% of the
-supply on each rail inside the block, with each SRAM assumed to draw 3.5 mW (the SRAM view has no
-power data) and the rest taken from the workload at TT. On that basis run 012 drew 73.4 mW, about
+supply on each rail inside the block, with each SRAM assumed to draw 3.5 mW on top of what its
+view states (1.345 pJ on each clock edge and 0.13 mW of leakage) and the rest taken from the
+workload at TT. On that basis run 012 drew 73.4 mW, about
 105 mA at 0.7 V, and dropped 2.1% on VSS and 2.5% on VDD. The two instances together draw about
 147 mW. Your grid's drop up to the M9 pins adds to the block's own, so your grid must keep its
 drop at those pins within the modem's supply budget less the block's 3%.
