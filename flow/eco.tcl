@@ -441,8 +441,9 @@ puts "eco: [dict size $reroute] nets to route again"
 # Give the changed cells stored access points
 # The database keeps the detailed router's access points of every placed cell, by
 # master, orientation and offset to the M1 to M3 tracks. A changed cell takes those
-# of an unchanged cell in the same place on the track pattern, so the router needs
-# no pin access pass, which takes 70 CPU minutes on this block.
+# of an unchanged cell in the same place on the track pattern. flow/eco_route.tcl
+# finds pin access again before routing, because twins' points left shorts beside
+# new cells in run 018, but the points still serve the incremental global route.
 proc track_period { block direction } {
   set period 1
   foreach layer [[ord::get_db_tech] getLayers] {

@@ -15,24 +15,20 @@ set start_time [clock seconds]
 log_cmd read_db $input
 
 # Route the nets without wires
-# The router reads the access points stored in the database, and routes only the
-# nets that keep guides (flow/eco.tcl clears the others'). Its first pass still
-# visits the whole die, so its time and memory grow with the block and not with the
-# count of changed nets: 45 minutes and 29 GB on run 009's database on 8 threads.
-# Each later pass also visits every window where the router's own check, reading
-# the routed database back, finds a violation. It finds them in the unchanged
-# database too (64 in a 40 x 40 um window of run 009's, right after its detailed
-# route ended with none, mostly end-of-line keep-out and spacing inside one net,
-# rules that sign-off's drc did not report in the windows it sampled), so a later
-# pass takes about as long as the first (50 minutes for half the die in run 009's
-# ECO, from 854 violations to 788). One pass is not enough: on run 010's ECO the
-# first pass (43 minutes on 8 threads) left 139 violations on the nets it routed,
-# shorts of the two split scan-enable nets and their new branches, and the second
-# pass (52 minutes on 6 threads) left none. The stage therefore runs
-# QRD_ECO_ROUTE_ITERATIONS passes, two unless set, and judges the changed nets alone
-# below.
+# The router routes only the nets that keep guides (flow/eco.tcl clears the others').
+# Its first pass still visits the whole die, so its time and memory grow with the
+# block and not with the count of changed nets: 15 minutes and 28 GB for run 018's
+# ECO on 8 threads. Each later pass also visits every window where the router's own
+# check, reading the routed database back, finds a violation. It finds them in the
+# unchanged database too (591 Metal Spacing entries on M1 and M2 on unchanged nets
+# in run 018, as release 1.0's 625), so the stage judges the changed nets alone below.
+# On run 018's 339 new buffers, two passes left 123 violations on changed nets and
+# five passes left 12 shorts on M2, 11 of them at cells that the ECO added or sized,
+# which had taken their access points from a twin elsewhere. The stage therefore runs pin access again
+# (4 minutes on 8 threads) so that each new cell's access points fit its neighbours,
+# and runs QRD_ECO_ROUTE_ITERATIONS passes, five unless set.
 set threads [expr { [env_var_exists_and_non_empty QRD_ECO_ROUTE_THREADS] ? $::env(QRD_ECO_ROUTE_THREADS) : $::env(NUM_CORES) }]
-set iterations [expr { [env_var_exists_and_non_empty QRD_ECO_ROUTE_ITERATIONS] ? $::env(QRD_ECO_ROUTE_ITERATIONS) : 2 }]
+set iterations [expr { [env_var_exists_and_non_empty QRD_ECO_ROUTE_ITERATIONS] ? $::env(QRD_ECO_ROUTE_ITERATIONS) : 5 }]
 set_thread_count $threads
 set changed_nets {}
 foreach net [[ord::get_db_block] getNets] {
@@ -51,7 +47,7 @@ append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 file delete -force $::env(REPORTS_DIR)/6_eco_drc.rpt
 # The router's last pass is numbered from 0: -droute_end_iter 1 ran two passes on run
 # 010's ECO.
-log_cmd detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 \
+log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 \
   -droute_end_iter [expr { $iterations - 1 }] {*}$arguments
 set route_minutes [expr { ([clock seconds] - $start_time) / 60.0 }]
 
