@@ -403,6 +403,91 @@ foreach net [$block getNets] {
 }
 puts "eco: $lost_wires nets lost their wires in repair with their pins unchanged"
 
+# Route again the nets that run across a changed cell
+# The router keeps a net without guides as it is. In run 018's ECO, five passes left
+# 11 shorts on M2 and M3, each between a net of a cell that the ECO added or sized and
+# an unchanged net routed across that cell or beside it. An unchanged net with a wire
+# or via on M1 to M3 within 50 nm of a changed cell is therefore routed again on its
+# own guides from the flow's global route (1,133 nets on run 018's ECO, found in
+# half a minute).
+proc nets_across_cells { block cells skip } {
+  set bin [expr { 5 * [$block getDbUnitsPerMicron] }]
+  set margin [expr { [$block getDbUnitsPerMicron] / 20 }]
+  set boxes {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set cell [list [expr { [$box xMin] - $margin }] [expr { [$box yMin] - $margin }] \
+      [expr { [$box xMax] + $margin }] [expr { [$box yMax] + $margin }]]
+    for { set x [expr { [lindex $cell 0] / $bin }] } { $x <= [lindex $cell 2] / $bin } { incr x } {
+      for { set y [expr { [lindex $cell 1] / $bin }] } { $y <= [lindex $cell 3] / $bin } { incr y } {
+        dict lappend boxes "$x $y" $cell
+      }
+    }
+  }
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { $wire eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $skip [$net getName]] } {
+      continue
+    }
+    $decoder begin $wire
+    set previous {}
+    while { 1 } {
+      set opcode [$decoder next]
+      if { $opcode == $::odb::dbWireDecoder_END_DECODE } {
+        break
+      }
+      if { $opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE] } {
+        set previous {}
+        continue
+      }
+      if { $opcode ni [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA] } {
+        continue
+      }
+      lassign [$decoder getPoint] x y
+      set layer [[$decoder getLayer] getName]
+      if { $previous eq {} || $layer ni {M1 M2 M3} } {
+        set segment [list $x $y $x $y]
+      } else {
+        lassign $previous px py
+        set segment [list [expr { min($x, $px) }] [expr { min($y, $py) }] [expr { max($x, $px) }] [expr { max($y, $py) }]]
+      }
+      set previous [list $x $y]
+      if { $layer ni {M1 M2 M3} && $opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT] } {
+        continue
+      }
+      lassign $segment lx ly ux uy
+      set hit 0
+      for { set bx [expr { $lx / $bin }] } { $bx <= $ux / $bin && !$hit } { incr bx } {
+        for { set by [expr { $ly / $bin }] } { $by <= $uy / $bin && !$hit } { incr by } {
+          if { ![dict exists $boxes "$bx $by"] } {
+            continue
+          }
+          foreach cell [dict get $boxes "$bx $by"] {
+            lassign $cell cx0 cy0 cx1 cy1
+            if { $lx <= $cx1 && $ux >= $cx0 && $ly <= $cy1 && $uy >= $cy0 } {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+      if { $hit } {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}
+set crossing [nets_across_cells $block $changed $reroute]
+foreach net $crossing {
+  odb::dbWire_destroy [$net getWire]
+  dict set reroute [$net getName] $net
+}
+puts "eco: [llength $crossing] unchanged nets across changed cells to route again"
+
 # Route the clock trunk again at the layers' own width
 # Twice the minimum width on M6 and M7 is an even multiple of it, which M6.W.3 and
 # M7.W.3 forbid (32 markers in run 009's sampled windows). The rule keeps its double
@@ -441,9 +526,8 @@ puts "eco: [dict size $reroute] nets to route again"
 # Give the changed cells stored access points
 # The database keeps the detailed router's access points of every placed cell, by
 # master, orientation and offset to the M1 to M3 tracks. A changed cell takes those
-# of an unchanged cell in the same place on the track pattern. flow/eco_route.tcl
-# finds pin access again before routing, because twins' points left shorts beside
-# new cells in run 018, but the points still serve the incremental global route.
+# of an unchanged cell in the same place on the track pattern, so the router needs
+# no pin access pass, which takes 70 CPU minutes on this block.
 proc track_period { block direction } {
   set period 1
   foreach layer [[ord::get_db_tech] getLayers] {

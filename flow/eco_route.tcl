@@ -23,10 +23,9 @@ log_cmd read_db $input
 # unchanged database too (591 Metal Spacing entries on M1 and M2 on unchanged nets
 # in run 018, as release 1.0's 625), so the stage judges the changed nets alone below.
 # On run 018's 339 new buffers, two passes left 123 violations on changed nets and
-# five passes left 12 shorts on M2, 11 of them at cells that the ECO added or sized,
-# which had taken their access points from a twin elsewhere. The stage therefore runs pin access again
-# (4 minutes on 8 threads) so that each new cell's access points fit its neighbours,
-# and runs QRD_ECO_ROUTE_ITERATIONS passes, five unless set.
+# five passes left 12, so the stage runs QRD_ECO_ROUTE_ITERATIONS passes, five unless
+# set. The 11 that stayed also with pin access found again were shorts against
+# unchanged nets across changed cells, which flow/eco.tcl now routes again too.
 set threads [expr { [env_var_exists_and_non_empty QRD_ECO_ROUTE_THREADS] ? $::env(QRD_ECO_ROUTE_THREADS) : $::env(NUM_CORES) }]
 set iterations [expr { [env_var_exists_and_non_empty QRD_ECO_ROUTE_ITERATIONS] ? $::env(QRD_ECO_ROUTE_ITERATIONS) : 5 }]
 set_thread_count $threads
@@ -47,7 +46,7 @@ append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 file delete -force $::env(REPORTS_DIR)/6_eco_drc.rpt
 # The router's last pass is numbered from 0: -droute_end_iter 1 ran two passes on run
 # 010's ECO.
-log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 \
+log_cmd detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 \
   -droute_end_iter [expr { $iterations - 1 }] {*}$arguments
 set route_minutes [expr { ([clock seconds] - $start_time) / 60.0 }]
 
