@@ -23,11 +23,14 @@ log_cmd read_db $input
 # unchanged database too (591 Metal Spacing entries on M1 and M2 on unchanged nets
 # in run 018, as release 1.0's 625), so the stage judges the changed nets alone below.
 # On run 018's 339 new buffers, two passes left 123 violations on changed nets and
-# five passes left 12, so the stage runs QRD_ECO_ROUTE_ITERATIONS passes, five unless
-# set. The 11 that stayed also with pin access found again were shorts against
-# unchanged nets across changed cells, which flow/eco.tcl now routes again too.
+# five passes 12. Eleven of those stayed also with pin access found again, shorts
+# against unchanged nets across changed cells, which flow/eco.tcl now routes again
+# too. Five passes then left 3 shorts between such a net and the fixed pins' wires
+# beside it, where the router's passes went 9,355, 971, 761, 590 and 570 over the die,
+# so the stage runs QRD_ECO_ROUTE_ITERATIONS passes, eight unless set, as many as
+# the flow's own detailed route took to reach none.
 set threads [expr { [env_var_exists_and_non_empty QRD_ECO_ROUTE_THREADS] ? $::env(QRD_ECO_ROUTE_THREADS) : $::env(NUM_CORES) }]
-set iterations [expr { [env_var_exists_and_non_empty QRD_ECO_ROUTE_ITERATIONS] ? $::env(QRD_ECO_ROUTE_ITERATIONS) : 5 }]
+set iterations [expr { [env_var_exists_and_non_empty QRD_ECO_ROUTE_ITERATIONS] ? $::env(QRD_ECO_ROUTE_ITERATIONS) : 8 }]
 set_thread_count $threads
 set changed_nets {}
 foreach net [[ord::get_db_block] getNets] {
@@ -95,6 +98,8 @@ if { !$routed } {
   error "eco: some nets are not routed"
 }
 if { $on_changed > 0 } {
+  # Keep the routed database for a look at the violations
+  log_cmd write_db $::env(RESULTS_DIR)/6_1_eco_failed.odb
   error "eco: $on_changed violations on changed nets, listed in $changed_report"
 }
 
