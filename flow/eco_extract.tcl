@@ -13,9 +13,14 @@ set base [file join [file dirname $::env(RESULTS_DIR)] base]
 if { [info exists ::env(QRD_ECO_BASE)] && $::env(QRD_ECO_BASE) ne "" } {
   set base $::env(QRD_ECO_BASE)
 }
+set input $base/6_final.odb
 set spef $::env(OBJECTS_DIR)/6_eco_before.spef
+if { [info exists ::env(QRD_ECO_EXTRACT_INPUT)] && $::env(QRD_ECO_EXTRACT_INPUT) ne "" } {
+  set input $::env(QRD_ECO_EXTRACT_INPUT)
+  set spef $::env(QRD_ECO_EXTRACT_SPEF)
+}
 file delete -force $spef
-log_cmd read_db $base/6_final.odb
+log_cmd read_db $input
 log_cmd source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(QRD_FLOW_DIR)/via_resistance.tcl
 define_process_corner -ext_model_index 0 X

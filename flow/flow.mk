@@ -78,6 +78,9 @@ eco: final
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
 	test -f $(FLOW_ECO)/6_1_fill.odb
+	QRD_ECO_EXTRACT_INPUT=$(FLOW_ECO)/6_1_fill.odb QRD_ECO_EXTRACT_SPEF=$(FLOW_WORK)/objects/asap7/orinoco_qrd/eco/6_eco_routed.spef \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract_routed
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew
 	$(ORFS_ECO) do-6_report do-gds
 	cp $(FLOW_ECO)/6_1_fill.sdc $(FLOW_ECO)/6_final.sdc
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=6_0_eco_report
