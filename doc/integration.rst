@@ -10,9 +10,12 @@ database, its parasitics and the sign-off report.
 
 .. note::
 
-   The abstract and timing models under ``views/`` are built from run 012's routed database
-   after its ECO stage, which sign-off passed (die 224.586 x 173.34 um, core_clk latency 230.5 to
-   321.9 ps at SS and 159.1 to 220.2 ps at FF in the models, ``runs/012-signed-off.rst``).
+   The abstract and timing models under ``views/`` are release 1.1's, built from run 019's routed
+   database after its ECO stage, which sign-off passed (die 224.586 x 173.34 um, core_clk latency
+   238.3 to 325.1 ps at SS and 163.0 to 215.5 ps at FF in the models,
+   ``runs/019-release-1-1.rst``). Release 1.1 has the floorplan, pins and grid of release 1.0, so
+   the figures of run 012 for those still hold. The clock and hold figures that name run 012 were
+   not measured again on release 1.1, and the timing models carry 1.1's own.
 
 Views
 -----
@@ -132,9 +135,9 @@ so that its straps fall on your straps of the same net.
 The block's static IR drop is analysed with ideal supplies at the M9 pins. Its budget is 3% of the
 supply on each rail inside the block, with each SRAM assumed to draw 3.5 mW on top of what its
 view states (1.345 pJ on each clock edge and 0.13 mW of leakage) and the rest taken from the
-workload at TT. On that basis run 012 drew 73.4 mW, about
-105 mA at 0.7 V, and dropped 2.1% on VSS and 2.5% on VDD. The two instances together draw about
-147 mW. Your grid's drop up to the M9 pins adds to the block's own, so your grid must keep its
+workload at TT. On that basis release 1.1 (run 019) draws 57.1 mW, about 82 mA at 0.7 V, and
+drops 2.2% on VSS and 2.0% on VDD. The two instances together draw about 114 mW. Release 1.0
+(run 012) drew 73.4 mW, about 105 mA, and dropped 2.1% on VSS and 2.5% on VDD. Your grid's drop up to the M9 pins adds to the block's own, so your grid must keep its
 drop at those pins within the modem's supply budget less the block's 3%.
 
 Clock

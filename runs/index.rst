@@ -189,3 +189,12 @@ unless a record says otherwise. A dash means the stage was not reached. Run 007'
      - 0
      - 714 router violations after the ECO route, 123 on changed nets
      - 36.08 mW of design power, 57.08 mW with the assumed SRAM power (routed, before the ECO stage)
+   * - 019 release 1.1
+     - ``9e926cf`` (record ``2c84b81``)
+     - run 018's clean clone through the ECO stage (eight router passes, 0 violations on changed nets, one SLVT swap for slew), views and ``make signoff``: SIGNOFF PASS
+     - +2.2 (func, SS, sign-off)
+     - 0
+     - +3.5 (FF, sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 36.09 mW of design power, 57.09 mW with the assumed SRAM power; 85,611 cells, 11,967.4 um2

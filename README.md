@@ -15,17 +15,15 @@ with SIGNOFF PASS, every own check passing and every figure equal to run 012's, 
 run passed too (`runs/013-release-rebuild.rst`). To build release 1.0, check out its tag (or
 `6375abb`) in a clean clone beside the locked files and run `make signoff FLOW_CORES=8`.
 
-Release 1.1, which recovers power at the same clock, function, throughput and outline, is in
-progress on `main` and not signed off. Each SRAM now sits behind a clock gate enabled by its
-access (`runs/017-sram-clock-gates.rst`), which the power breakdown of release 1.0 called for
-(`runs/016-power-breakdown.rst`: 34% of the design's power went to the SRAMs' clock pins). Its
-first release build (run 018, `c79cd39`) routed clean and the sign-off command's power run gave
-36.08 mW of design power against 52.43 mW for release 1.0 (target 42.0 mW), with 311.9 ps of
-insertion and 49.0 ps of skew at SS. Its ECO stage then had to add 339 buffers, for slew in the
-packed channel between the Gram SRAMs and for hold, and stopped on router violations of the nets
-it changed (`runs/018-release-1-1-build.rst`). Until 1.1 is released, the views in `views/` and
-the record in `runs/signoff.csv` are release 1.0's, so `make signoff` on `main` fails the
-sign-off command's `rebuilt` check, and the targets table below is release 1.0's.
+Release 1.1 recovers power at the same clock, function, throughput and outline. Each SRAM now
+sits behind a clock gate enabled by its access (`runs/017-sram-clock-gates.rst`), which the power
+breakdown of release 1.0 called for (`runs/016-power-breakdown.rst`: 34% of the design's power
+went to the SRAMs' clock pins). Run 019 built it from a clean checkout through the ECO stage,
+and `make signoff SIGNOFF_ARGS=--record` gave SIGNOFF PASS with every own check passing
+(`runs/019-release-1-1.rst`). The design's power, power_mw less the 21.0 mW assumed for the
+SRAMs, fell from 52.43 to 36.09 mW (target 42.0 mW). The views in `views/` and the record in
+`runs/signoff.csv` are release 1.1's. Release 1.1 is tagged `v1.1` on the commit that its release
+run judged.
 
 ![Routed layout](runs/layout.png)
 
@@ -38,31 +36,34 @@ the pins are drawn on their edges. Hold buffers are grey and the clock tree's ce
 
 ## Targets and results
 
-Run 012 is a clean clone of `83bf8d7` with `make eco FLOW_CORES=8`, beside the locked limits.
-Its views were committed at `e771e4a`, and the clone at that commit ran `make signoff
-FLOW_CORES=8 SIGNOFF_ARGS=--record` on the ECO variant, and then `signoff run
-signoff/orinoco_qrd.toml --release` at `6375abb`, which adds the record. Run 013 rebuilt
-`6375abb` from a clean clone with one `make signoff` and gave every figure below again.
+Release 1.0: run 012 is a clean clone of `83bf8d7` with `make eco FLOW_CORES=8`, beside the
+locked limits. Its views were committed at `e771e4a`, and the clone at that commit ran `make
+signoff FLOW_CORES=8 SIGNOFF_ARGS=--record` on the ECO variant, and then `signoff run
+signoff/orinoco_qrd.toml --release` at `6375abb`. Run 013 rebuilt `6375abb` from a clean clone
+with one `make signoff` and gave every figure again. Release 1.1: run 019 is a clean clone of
+`c79cd39` (run 018's build) brought to `9e926cf`, whose changes reran only the ECO stage; its
+views were committed at `fb18990`, and `make signoff SIGNOFF_ARGS=--record` ran at `9e926cf`.
 
-| Target | Required | Measured | Run, commit |
-|---|---|---|---|
-| Sustained rate | at most 14 cycles a tone | 13.33 cycles a tone (`FIGURE cycles_per_tone`) | sign-off `bench`, run 012, `e771e4a` |
-| Bit-exact results | every tone equal to the model | 15 of 15 bench items pass | sign-off `bench`, run 012, `e771e4a` |
-| Mutants | 85% of 30 and 70% of 20 caught | 93.3% and 100% (28 of 30, 20 of 20); 2 survivors explained in `runs/002-synthesized-form.rst` | sign-off `mutants`, run 012, `e771e4a` |
-| Line and branch coverage | 90% | 99.7% of lines, 99.3% of branches | sign-off `coverage`, run 012, `e771e4a` |
-| Planned size | about 50,000 cells | 79,789 cells after synthesis, 85,067 after the ECO (planned size corrected) | run 012, `83bf8d7` |
-| core_clk at SS with OCV | 941 ps, no negative slack | +12.8 ps setup at SS, +140.2 ps at TT, +196.9 ps at FF, in both modes | sign-off `slack`, run 012, `e771e4a` |
-| Hold | no negative slack at SS and FF | +13.0 ps at SS, +7.4 ps at TT, +3.2 ps at FF, on `scan_in[4]` | sign-off `slack`, run 012, `e771e4a` |
-| Outline and utilization | die at most 38,950 um2, 54% | 224.586 x 173.34 um (38,930 um2, pass); 53.5% of the scan netlist and SRAMs at freeze, 55.8% routed | sign-off `size`, `make check-clocks`, run 012, `e771e4a` |
-| Insertion delay, skew | at most 350 ps, 80 ps | 315.1 ps and 60.3 ps at SS, 214.9 ps and 42.6 ps at FF | `make check-clocks`, run 012, `e771e4a` |
-| Clock slew | at most 60 ps | 39.2 ps at TT | sign-off `clocks`, run 012, `e771e4a` |
-| SLVT share | at most 28% | 3.1% | `make check-slvt`, run 012, `e771e4a` |
-| Static IR drop | at most 3% per rail | 2.53% (17.7 mV) VDD, 2.13% VSS, fed at the M9 pins, 73.4 mW on the workload at TT | sign-off `ir`, `power`, run 012, `e771e4a` |
-| DRC, LVS | clean | pass; DRC in 301 of the 414 windows, over the default seed and seeds 2 to 15 | sign-off `drc`, `lvs`, run 012, `e771e4a` |
-| Electrical | slew 0.32 ns, every port buffered | 0.282 ns worst at SS, every port buffered | sign-off `electrical`, run 012, `e771e4a` |
-| Scan shift | every chain | 9 chains, 10,422 flip-flops, no error on the final netlist | `make check-scan`, run 012, `e771e4a` |
-| Four-state reset | no unknown control output | pass | `make check-4state`, run 012, `e771e4a` |
-| Register file ports | positive slack at SS and FF | pass on every port, least 118.9 ps setup at SS and 28.5 ps hold at FF (`views/rf_slack.txt`) | `make check-rf-slack`, `make rf-report`, run 012, `e771e4a` |
+| Target | Required | Release 1.0 (run 012, `e771e4a`) | Release 1.1 (run 019, `9e926cf`) | Source |
+|---|---|---|---|---|
+| Design power (power_mw less 21.0 mW) | 1.1: at most 42.0 mW | 52.43 mW (power_mw 73.43) | 36.09 mW (power_mw 57.09) | sign-off `power` |
+| Sustained rate | at most 14 cycles a tone | 13.33 cycles a tone | 13.33 cycles a tone | sign-off `bench` |
+| Bit-exact results | every tone equal to the model | 15 of 15 bench items | 15 of 15 bench items | sign-off `bench` |
+| Mutants | 85% of 30 and 70% of 20 caught | 93.3% and 100% | 93.3% and 100% (same 2 survivors, `runs/002-synthesized-form.rst`) | sign-off `mutants` |
+| Line and branch coverage | 90% | 99.7%, 99.3% | 99.7%, 99.3% | sign-off `coverage` |
+| Planned size | about 50,000 cells | 79,789 after synthesis, 85,067 placed (planned size corrected) | 79,861 after synthesis, 85,611 placed | sign-off `size` |
+| core_clk at SS with OCV | 941 ps, no negative slack | +12.8 ps at SS, +140.2 ps at TT, +196.9 ps at FF | +2.2 ps at SS, +156.9 ps at TT, +207.6 ps at FF | sign-off `slack` |
+| Hold | no negative slack at SS and FF | +13.0 ps at SS, +3.2 ps at FF | +12.4 ps at SS, +3.5 ps at FF | sign-off `slack` |
+| Outline and utilization | die at most 38,950 um2 | 224.586 x 173.34 um; 11,924.5 um2 of cells, 55.8% routed | the same die; 11,967.4 um2 of cells, 56.3% routed | sign-off `size` |
+| Insertion delay, skew | at most 350 ps, 80 ps | 315.1, 60.3 ps at SS; 214.9, 42.6 ps at FF | 310.0, 47.1 ps at SS; 211.6, 35.0 ps at FF | `make check-clocks` |
+| Clock slew | at most 60 ps | 39.2 ps at TT | 37.7 ps at TT | sign-off `clocks` |
+| SLVT share | at most 28% | 3.1% | 3.1% | `make check-slvt` |
+| Static IR drop | at most 3% per rail | 2.53% VDD, 2.13% VSS | 1.99% VDD, 2.21% VSS | sign-off `ir` |
+| DRC, LVS | clean | pass; DRC in 301 of 414 windows (seeds 1 to 15) | pass; DRC in the default seed's windows only | sign-off `drc`, `lvs` |
+| Electrical | slew 0.32 ns, every port buffered | 0.282 ns worst at SS | 0.313 ns worst at SS | sign-off `electrical` |
+| Scan shift | every chain | 9 chains, 10,422 flip-flops | 9 chains, 10,422 flip-flops | `make check-scan` |
+| Four-state reset | no unknown control output | pass | pass | `make check-4state` |
+| Register file ports | positive slack at SS and FF | least 118.9 ps setup at SS, 28.5 ps hold at FF | least 86.6 ps setup at SS, 23.3 ps hold at FF (`views/rf_slack.txt`) | `make check-rf-slack` |
 
 ## RTL freeze
 
@@ -101,12 +102,16 @@ four-state, SLVT, clock insertion and skew, and register-file checks passed at S
 
 Weaknesses and what was not checked:
 
-- Release 1.1 is not signed off (run 018). Its ECO stage failed, and its views, DRC, LVS,
-  slack at sign-off and the project's own checks were not run. The design's power of 36.08 mW is
-  from the routed database before the ECO stage.
-- With routability-driven placement off (run 017), the channel between the Gram SRAM columns
-  packs to 97.7% in its densest 10 um square, and 79 nets there and elsewhere miss the slew limit
-  on routed parasitics (run 018).
+- Release 1.1's ECO stage is larger than release 1.0's: it sizes 15 cells and adds 339 buffers
+  (128 for slew in the packed Gram channel, 208 for hold, mostly `u_r_buf.out_word`), routes
+  1,798 nets in eight router passes (72 minutes) and then swaps one driver to SLVT for slew
+  (run 019). The causes are in the placement and tree and were not removed: with
+  routability-driven placement off (run 017) the channel between the Gram SRAM columns packs to
+  97.7% in its densest 10 um square, routed slew there reads up to three times the placement's
+  estimate, and the hold misses come from a gate cluster's long root net whose extracted delay is
+  about 10 ps below its estimate.
+- Release 1.1's setup margin at SS is +2.2 ps (release 1.0: +12.8 ps), and its DRC ran on the
+  default seed's windows only.
 - In the clock gates' tree, a root buffer can drive a long net to a far cluster: after the tree of
   run 017, 55 ps of wire and 168 ps of slew at SS (M5 estimate) ahead of `u_factor.r_word`. The
   routed tree met its limits in run 018.
@@ -126,13 +131,14 @@ Weaknesses and what was not checked:
   input of the cell in the row below. A third router pass and two cleanup rounds, which routed
   both nets again, left it in the same place, which points to the pins' access points that the
   ECO's cells take from their twins. It was not adopted, and release 1.0 keeps 5 ps.
-- The ECO's detailed route is two passes of the router over the whole die (28 to 43 minutes in
-  runs 012 and 013), because its first pass leaves shorts on the split scan-enable nets. Its router check
-  flags 625 Metal Spacing entries on M1 and M2 on unchanged nets of the routed database read
-  back. They are taken as false alarms: 620 of them lie in windows that sign-off's drc checked,
-  and its deck has no marker of an M1 or M2 rule within 50 nm of any of them. The other 5 were
-  not checked (`runs/012/drc_windows.txt`).
-- DRC passed on 301 of the die's 414 windows: the 83 of the default seed and those of seeds 2 to
+- The ECO's detailed route is eight passes of the router over the whole die (72 minutes in run
+  019; release 1.0's two took 28 to 43 minutes in runs 012 and 013). Its router check
+  flags Metal Spacing entries on M1 and M2 on unchanged nets (567 in run 019, 625 in release 1.0) of the routed database read
+  back. Release 1.0's are taken as false alarms: 620 of them lie in windows that sign-off's drc
+  checked, and its deck has no marker of an M1 or M2 rule within 50 nm of any of them. The other
+  5 were not checked (`runs/012/drc_windows.txt`). Run 019's 567 were not compared with the
+  deck's markers; sign-off's drc passed on its default windows.
+- For release 1.0, DRC passed on 301 of the die's 414 windows: the 83 of the default seed and those of seeds 2 to
   15 (`signoff run signoff/orinoco_qrd.toml --only drc --seed N --out DIR`; overlap counted by
   `scripts/drc_windows.py`). The other 113 windows were not checked. The draw favours crowded
   windows, so seeds 8 to 11 added only 21 and seeds 12 to 15 only 15.
@@ -178,8 +184,8 @@ testbench with all its runs and `test=counter_stop`, about 2 minutes with its bu
 `make cts`, `make route`, `make final`, `make signoff` (the later stages, the whole sign-off run
 and then the project's own checks: 2.8 hours on 8 threads from a clean checkout in run 013, 1.15
 of them in detailed routing), `make eco` (the timing ECO on the routed database, which writes the
-variant `eco`; its detailed route is two passes of the router over the die, 28 minutes in run
-013; `make signoff` runs it
+variant `eco`; its detailed route is eight passes of the router over the die, 72 minutes in run
+019; `make signoff` runs it
 and signs off the variant `eco`, and `SIGNOFF_VARIANT=base` signs off the routed database without
 it), `make test-eco-check` (the test of the
 ECO route's filter of router violations), `make integration-figures` (the figures that the
