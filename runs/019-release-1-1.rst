@@ -114,6 +114,11 @@ cell area, routed utilization       11,924.5 um2, 55.8%  11,967.4 um2, 56.3%
 wire length                         553,107 um           561,486 um
 ==================================  ===================  ===================
 
+The release run, ``signoff run signoff/orinoco_qrd.toml -D variant=eco -j 8 --release --out
+DIR`` on the same build at ``59069e6``, which holds the record and the documents, gave SIGNOFF
+PASS with 30 checks passed, the record's 18 figures among them (``runs/019/signoff.txt``), and
+that commit is tagged ``v1.1``.
+
 DRC ran on the default seed's windows only, not on the further seeds that release 1.0 added.
 
 Not done in this run: a change of the placement or the tree to remove these causes, which would

@@ -22,17 +22,19 @@ went to the SRAMs' clock pins). Run 019 built it from a clean checkout through t
 and `make signoff SIGNOFF_ARGS=--record` gave SIGNOFF PASS with every own check passing
 (`runs/019-release-1-1.rst`). The design's power, power_mw less the 21.0 mW assumed for the
 SRAMs, fell from 52.43 to 36.09 mW (target 42.0 mW). The views in `views/` and the record in
-`runs/signoff.csv` are release 1.1's. Release 1.1 is tagged `v1.1` on the commit that its release
-run judged.
+`runs/signoff.csv` are release 1.1's. Its release run (`signoff run ... --release`) passed on `59069e6`, which
+is tagged `v1.1`. To build release 1.1, check out `v1.1` in a clean clone beside the locked files
+and run `make signoff FLOW_CORES=8`.
 
-![Routed layout](runs/layout.png)
+![Routed layout](runs/019/layout.png)
 
-*Run 012's routed database after its ECO stage (`runs/012-signed-off.rst`), drawn by `make
-layout-picture`, north up. Cells are coloured by unit, the six SRAMs are the outlined blocks (the
-Gram buffer in two columns in the northwest, the R buffer in the northeast, every bank with its
-pins facing east), white lines are the clock trunk from `core_clk` in the southwest corner and
-its branches, among them the SRAM branch to each SRAM's clock pin at its northeast corner, and
-the pins are drawn on their edges. Hold buffers are grey and the clock tree's cells white.*
+*Release 1.1, run 019's routed database after its ECO stage (`runs/019-release-1-1.rst`), drawn
+by `make layout-picture`, north up. Cells are coloured by unit, the six SRAMs are the outlined
+blocks (the Gram buffer in two columns in the northwest, the R buffer in the northeast, every bank
+with its pins facing east), white lines are the clock trunk from `core_clk` in the southwest
+corner and its branches, among them the SRAM branch to each SRAM's clock gate beside its clock
+pin, and the pins are drawn on their edges. Hold buffers are grey and the clock tree's cells
+white. Release 1.0's picture (run 012) is `runs/layout.png`.*
 
 ## Targets and results
 
