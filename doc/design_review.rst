@@ -8,7 +8,7 @@ of the corrected plan found the cases S1 to S3, and a reading of release 1.1's S
 the cases T1 to T3, at the end.
 
 The last column names the check as it stands in the repository. Where a check still misses its
-limit, the column says so, and ``signoff/pending`` lists the miss with its figure.
+limit, the column says so, and ``tb/pending`` lists the miss with its figure.
 
 First review
 ------------

@@ -455,6 +455,8 @@ module orinoco_qrd_tb;
     if (core_checks) begin
       if (in_reset && smp_s_tready) fail("s_axis_tready is 1 while the core domain is in reset");
       if (in_reset && smp_m_tvalid) fail("m_axis_tvalid is 1 while the core domain is in reset");
+      // AXI4-Stream drives TVALID low during reset, so from the first edge that samples the pin low
+      if (!core_stage1 && smp_m_tvalid) fail("m_axis_tvalid is 1 after an edge that sampled core_rst_n low");
       if (first_after_reset && s_axis_tvalid && !smp_s_tready && enable_model)
         fail("the beat offered in the first cycle after the core reset was not accepted");
     end
