@@ -117,13 +117,18 @@ if {$mode eq "flow"} {
 }
 
 # Reset pins
-# Each reset pin is asynchronous and enters only its two-stage synchroniser. It gets
-# a zero input delay so that its path has an arrival for the bound below.
+# Each reset pin is asynchronous and enters its two-stage synchroniser. core_rst_n also
+# clears the m_axis_tvalid register directly (AXI4-Stream: TVALID low during reset). Each
+# pin gets a zero input delay so that its paths have an arrival for the bound below.
 set_input_delay 0 {*}$core_ref [get_ports core_rst_n]
 set_input_delay 0 {*}$ring_ref [get_ports ring_rst_n]
-# Bound the wire from core_rst_n to its first stage by one core period.
+# Bound the wires from core_rst_n to its first stage and to the m_axis_tvalid register by one
+# core period.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
-# Drop the hold check of core_rst_n, which its synchroniser does not need.
+# Drop the hold checks of core_rst_n. Its synchroniser does not need them. At the
+# m_axis_tvalid register the pin can only clear: its fall may be taken one edge late, and
+# while it rises the synchroniser's clear holds that register's input at 0 for two more edges
+# (unit test of the output path).
 set_false_path -hold -from [get_ports core_rst_n]
 # Bound ring_rst_n by one ring period, for the same reason as core_rst_n.
 set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]

@@ -183,6 +183,7 @@ module orinoco_qrd #(
     .clk           (core_clk),
     .reset         (core_reset),
     .reset_early   (core_reset_early),
+    .rst_n_pin     (core_rst_n),
     .out_valid     (out_valid),
     .out_ready     (out_ready),
     .out_word      (out_word),

@@ -4,6 +4,7 @@ module stream_out (
   input  logic         clk,
   input  logic         reset,
   input  logic         reset_early,
+  input  logic         rst_n_pin,
 
   input  logic         out_valid,
   output logic         out_ready,
@@ -70,11 +71,16 @@ module stream_out (
   // Select between them with the ready port
   // The port drives nothing but this last select, to keep its path short. Everything else uses
   // its registered copy.
+  // The reset pin also clears the valid flag directly, so that it is 0 after the first edge that
+  // samples the pin low, as AXI4-Stream asks of TVALID during reset. The clear above holds the
+  // flag's input at 0 for two edges after the pin rises, so the pin's release never reaches it.
   always_ff @(posedge clk) begin
     if (m_axis_tready)
       {m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tdata} <= taken_beat;
     else
       {m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tdata} <= stalled_beat;
+    if (!rst_n_pin)
+      m_axis_tvalid <= 1'b0;
   end
 
   // Keep the high half while the low beat is shown

@@ -35,6 +35,13 @@ stage = "layout"
 reason = "scan flip-flops replace every flip-flop after synthesis, clock gates take scan_en on their test enable, and the chains are stitched after placement"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_stream_out.m_axis_tvalid*"]
+modes = ["func"]
+reason = "AXI4-Stream wants TVALID low during reset, so the pin also clears the m_axis_tvalid register at the first edge that samples it low; it can only clear that register, whose input the synchroniser's clear holds at 0 for two edges while the pin rises, and a fall near an edge is taken one edge late at worst (unit test of the output path, bench run test=core_reset)"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]

@@ -109,6 +109,7 @@ module back_tb;
     .clk           (core_clk),
     .reset         (core_reset),
     .reset_early   (core_reset_early),
+    .rst_n_pin     (core_rst_n),
     .out_valid     (out_valid),
     .out_ready     (out_ready),
     .out_word      (out_word),
@@ -180,19 +181,30 @@ module back_tb;
   endfunction
 
   bit stream_check_on = 1'b0;
+  bit pin_low_last    = 1'b0;
+  bit clear_last      = 1'b0;
 
   always @(posedge core_clk) begin
     if (stream_check_on && core_reset && m_axis_tvalid)
       error("m_axis_tvalid high while the core reset is high");
 
+    // AXI4-Stream: TVALID is 0 from the first edge that samples the reset pin low
+    if (pin_low_last && m_axis_tvalid !== 1'b0)
+      error("m_axis_tvalid not 0 after an edge that sampled core_rst_n low");
+    // While the pin rises the synchronizer's clear holds the flag at 0, whatever the pin does
+    if (clear_last && m_axis_tvalid !== 1'b0)
+      error("m_axis_tvalid not 0 after an edge with the core reset or its early release high");
+
     if (stream_check_on && !core_reset && !core_reset_early && tone_sent !== sent_expected)
       error($sformatf("tone_sent is %b, expected %b", tone_sent, sent_expected));
     sent_expected = 1'b0;
 
-    if (previous_stall && !core_reset && !core_reset_early && {m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tdata} !== previous_beat)
+    if (previous_stall && !pin_low_last && !core_reset && !core_reset_early && {m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tdata} !== previous_beat)
       error("m_axis changed while stalled");
     previous_stall = m_axis_tvalid && !m_axis_tready;
     previous_beat  = {m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tdata};
+    pin_low_last   = !core_rst_n;
+    clear_last     = core_reset || core_reset_early;
 
     if (core_reset || !stream_check_on) begin
       expected_word.delete();
