@@ -60,20 +60,24 @@ Field                                  Content
 =====================================  ===================================================
 
 Channel entries are 12-bit two's complement with 8 fractional bits. The noise variance and the
-tone index are taken from beat 0 of the tone. The tone index of every beat is read only while
-beats are being discarded (see Framing).
+tone index are taken from beat 0 of the tone. Every beat carries its tone's index, and
+consecutive tones carry different indices. The index of a later beat is used only to compare a
+discarded beat with the beat before it (see Framing).
 
 ``s_axis_tready`` is 1 while the block can take a beat. At a tone boundary it also requires the
 enable (``CONTROL.enable``, synchronized into the core domain). Inside a tone, and while beats
-are being discarded, it does not depend on the enable, so a tone that has started is always
-completed. The block accepts beats at full rate in bursts, and sustains one tone every 14
+are being discarded, it does not need the enable, so a tone that has started is always
+completed. With the enable at 0 it then rises only every second cycle, because a beat that it
+takes may end the tone. The block accepts beats at full rate in bursts, and sustains one tone every 14
 cycles or better with six contexts (one every 80/``CONTEXTS`` cycles).
 
 Framing
 ~~~~~~~
 
 TLAST ends every tone, so the input frames itself again after any error. Every input tone
-produces exactly one output tone, in order. A tone that is dropped is replaced by a placeholder
+produces exactly one output tone, in order, as long as the beats carry their tones' indices as
+the Channel stream section asks. Otherwise the placeholders of one discard no longer match the
+dropped tones one for one. A tone that is dropped is replaced by a placeholder
 result.
 
 ====================================  ======================================================
@@ -208,7 +212,9 @@ Addr     Name             Access  Content
 =======  ===============  ======  =================================================================
 
 Unused bits read 0. ``STATUS.idle`` is 1 when no tone is anywhere in the core domain (input
-buffers, Gram path, Gram buffer, contexts, R buffer and output). Both ``STATUS`` bits pass a
+buffers, Gram path, Gram buffer, contexts, R buffer and output). A tone counts from its first
+beat, and a dropped tone until its last discarded beat. A core reset empties the block, so idle
+reads 1 once the reset has cleared the registers. Both ``STATUS`` bits pass a
 two-stage synchronizer into the ring domain, so they lag the core domain by up to three
 ``ring_clk`` cycles.
 

@@ -187,9 +187,12 @@ R buffer       ``u_r_buf.u_bank[0..1]``     one tone a word, 128 tones, bank = p
 
 A write and a read that meet on one bank in one cycle are resolved in favour of the write, and
 the read is taken in a later cycle. Both buffers read ahead into a staging register, so the
-consumer never waits for the SRAM's read latency. The Gram buffer absorbs estimator bursts of up
-to 256 tones. The R buffer holds 128 tones, which covers a detector stall of 128 x 14 = 1,792
-cycles (1.7 us) without slowing the factorization.
+consumer never waits for the SRAM's read latency. A read that meets a write waits a cycle, so the
+R stream can pause for one cycle for each tone written, even with the detector ready. The Gram
+buffer absorbs estimator bursts of up to 256 tones. The R buffer holds 128 tones. A context
+reserves its word when it starts a tone, so at one tone every 14 cycles the R buffer covers a
+detector stall of at least (128 - ``CONTEXTS``) x 14 cycles (1,708 at six contexts) without
+slowing the factorization.
 
 Clocks, resets and modes
 ------------------------
