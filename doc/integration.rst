@@ -197,7 +197,8 @@ scan             ``scan_in``, ``scan_out``, ``scan_en``  40% of the period (4 ns
 In the SDC files the budgets carry ``-reference_pin`` on the clock pin of the register whose
 arrival lies nearest the mean at SS. In run 012 that is ``u_factor.u_row_scale.r_entry1[17]``
 for core_clk in func and ``u_ring_node.shadow_count[44]`` for ring_clk. The reset pins get a
-maximum delay of one period of their own clock and no hold check.
+maximum delay of one period of their own clock and no hold check; for ``core_rst_n`` the bound
+covers its synchronizer's first stage and the ``m_axis_tvalid`` register.
 
 The timing models instead count from the clock pin and include the tree. In run 012 they ask
 the ``s_axis`` inputs at SS for a setup of -160.5 to -105.2 ps and a hold of 146.8 to 191.2 ps at

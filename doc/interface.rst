@@ -132,15 +132,15 @@ Resets
 ------
 
 Each reset pin passes a two-stage synchronizer of plain flip-flops in its own domain and then a
-registered fan-out, which clears the domain's registers synchronously. The reset therefore needs
-its clock running.
+registered fan-out, which clears the domain's registers synchronously. ``core_rst_n`` also
+clears the ``m_axis_tvalid`` register directly. The reset therefore needs its clock running.
 
 ==========================================  ================================================
 Event (edges of the domain's clock)         Effect
 ==========================================  ================================================
 pin sampled low at edge E0                  internal reset high after E2; registers cleared at E3,
-                                            except ``m_axis_tvalid``, which is 0 from E2 on, so
-                                            no beat is taken while the internal reset is high
+                                            except ``m_axis_tvalid``, which is 0 from E0 on, as
+                                            AXI4-Stream asks of TVALID during reset
 pin sampled high at edge F0                 internal reset low after F2
 first cycle after the internal reset falls  a transfer offered then (taken at edge F3) is
                                             accepted: ``s_axis_tready`` for the core domain
@@ -148,7 +148,7 @@ first cycle after the internal reset falls  a transfer offered then (taken at ed
 ==========================================  ================================================
 
 A core domain reset alone empties the block. Every tone in flight is dropped, the counters
-clear, and ``s_axis_tready`` and ``m_axis_tvalid`` stay 0 while the internal reset is high. A tone
+clear, and ``s_axis_tready`` stays 0 while the internal reset is high. A tone
 cut by the reset can show as a beat without TLAST at either stream. ``core_rst_n`` is the
 AXI4-Stream reset of both streams, so the channel estimator and the detector must be reset with
 it. The enable synchronizer and the counter snapshot handshake are not cleared by the core reset,

@@ -209,8 +209,10 @@ on cells and nets (10% on the SRAMs, whose view is typical only). Timing is sign
 (0.63 V, 100 C) and, for hold, also at FF.
 
 Each reset pin passes a two-stage synchronizer of plain flip-flops in its own domain, and then a
-registered fan-out that acts synchronously on every register. The latencies are in
-``doc/interface.rst``. The ready register of the channel stream and the ring's input valid
+registered fan-out that acts synchronously on every register. ``core_rst_n`` also clears the
+``m_axis_tvalid`` register at the first edge that samples it low, as AXI4-Stream asks of TVALID
+during reset. While the pin rises, the synchronizer's clear holds that register's input at 0 for
+two more edges, so the pin can only clear it. The latencies are in ``doc/interface.rst``. The ready register of the channel stream and the ring's input valid
 register are released from the synchronizer's second stage, one cycle ahead of the fan-out, so
 the first cycle after the reset accepts a transfer (design review R9).
 
@@ -229,6 +231,8 @@ snapshot acknowledge toggle     ring to core two-stage synchronizer
 holding register (counters)     core to ring held data, copied when the synchronized request
                                              changes
 ``core_rst_n``, ``ring_rst_n``  pin to domain reset synchronizer
+``core_rst_n``                  pin to core  clear of the ``m_axis_tvalid`` register (see
+                                             above)
 ==============================  ===========  =============================================
 
 The counters reach the ring by a free-running snapshot. The core loads the holding register and
