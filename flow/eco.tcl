@@ -726,7 +726,6 @@ append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 if { [llength $orphans] > 0 } {
   puts "eco: [llength $orphans] cells have no twin, so every cell gets pin access again: [lrange $orphans 0 9]"
-  log_cmd pin_access {*}$arguments
 }
 set summary [open $eco_summary a]
 puts $summary [format "eco: %d changed cells took stored access points, %d through a stand-in master, %d after a move, %d had none" \
@@ -739,6 +738,13 @@ puts "eco: [expr { [llength $stand_ins] / 2 }] cells stand in another master, $r
 # ended with GRT-0116, and the detailed router routes only the nets that keep guides.
 log_cmd global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Pin access for cells without a twin comes after the global route has ended. Found
+# inside the incremental global route, it marks every net as changed, and the end of
+# that route then removes every net's detailed wire (all 85,425 in run 020).
+if { [llength $orphans] > 0 } {
+  log_cmd pin_access {*}$arguments
+}
 
 # Keep guides only on the nets to route
 # The database keeps every net's guides from the flow's global route, and the

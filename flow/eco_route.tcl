@@ -33,10 +33,19 @@ set threads [expr { [env_var_exists_and_non_empty QRD_ECO_ROUTE_THREADS] ? $::en
 set iterations [expr { [env_var_exists_and_non_empty QRD_ECO_ROUTE_ITERATIONS] ? $::env(QRD_ECO_ROUTE_ITERATIONS) : 8 }]
 set_thread_count $threads
 set changed_nets {}
+set unwired {}
 foreach net [[ord::get_db_block] getNets] {
   if { [llength [$net getGuides]] > 0 } {
     dict set changed_nets [$net getName] 1
+  } elseif { [$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL" &&
+             [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 } {
+    lappend unwired [$net getName]
   }
+}
+# Every net that the router is not asked to route must keep its wire from the flow's
+# route, since the router leaves a net without guides as it is
+if { [llength $unwired] > 0 } {
+  error "eco: [llength $unwired] nets without guides have no wire: [lrange $unwired 0 9]"
 }
 puts "eco: [dict size $changed_nets] nets to route"
 set arguments {}
@@ -95,6 +104,9 @@ if { $checked != $violations } {
   error "eco: read $checked entries from $check_report, which counts $violations"
 }
 if { !$routed } {
+  # List the nets without a complete route and keep the database for a look at them
+  design_is_routed -verbose
+  log_cmd write_db $::env(RESULTS_DIR)/6_1_eco_failed.odb
   error "eco: some nets are not routed"
 }
 if { $on_changed > 0 } {
