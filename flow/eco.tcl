@@ -719,13 +719,10 @@ if { [llength $stand_ins] > 0 } {
   odb::dbStringProperty_create $block qrd_eco_stand_ins $stand_ins
 }
 
-# Find pin access for every cell when one has neither twin nor stand-in
-set arguments {}
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+# Ask the route for pin access of every cell when one has neither twin nor stand-in
 if { [llength $orphans] > 0 } {
-  puts "eco: [llength $orphans] cells have no twin, so every cell gets pin access again: [lrange $orphans 0 9]"
+  puts "eco: [llength $orphans] cells have no twin, so the route finds pin access for every cell again: [lrange $orphans 0 9]"
+  odb::dbStringProperty_create $block qrd_eco_pin_access 1
 }
 set summary [open $eco_summary a]
 puts $summary [format "eco: %d changed cells took stored access points, %d through a stand-in master, %d after a move, %d had none" \
@@ -739,12 +736,12 @@ puts "eco: [expr { [llength $stand_ins] / 2 }] cells stand in another master, $r
 log_cmd global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Pin access for cells without a twin comes after the global route has ended. Found
-# inside the incremental global route, it marks every net as changed, and the end of
-# that route then removes every net's detailed wire (all 85,425 in run 020).
-if { [llength $orphans] > 0 } {
-  log_cmd pin_access {*}$arguments
-}
+# Pin access for cells without a twin is left to the detailed router (flow/eco_route.tcl).
+# Found here, inside the incremental global route, it marked every net as changed, and
+# the end of that route removed every net's detailed wire (all 85,425 in run 020).
+# Found after the global route's end and stored, it left the scan input of an
+# unchanged flip-flop without an access point in the router's third pass (DRT-1231,
+# run 020). The router's own pin access on a routed database served run 019's trial.
 
 # Keep guides only on the nets to route
 # The database keeps every net's guides from the flow's global route, and the

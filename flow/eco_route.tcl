@@ -58,7 +58,16 @@ append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 file delete -force $::env(REPORTS_DIR)/6_eco_drc.rpt
 # The router's last pass is numbered from 0: -droute_end_iter 1 ran two passes on run
 # 010's ECO.
-log_cmd detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 \
+# Cells without a twin (flow/eco.tcl) need pin access found again, which the router
+# then does for every cell (4 minutes on 8 threads in run 019's trial).
+set access_arguments {-no_pin_access}
+set access_property [odb::dbStringProperty_find [ord::get_db_block] qrd_eco_pin_access]
+if { $access_property ne "NULL" } {
+  set access_arguments {}
+  odb::dbProperty_destroy $access_property
+  puts "eco: cells without a twin, so the router finds pin access again"
+}
+log_cmd detailed_route {*}$access_arguments -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 \
   -droute_end_iter [expr { $iterations - 1 }] {*}$arguments
 set route_minutes [expr { ([clock seconds] - $start_time) / 60.0 }]
 
