@@ -26,6 +26,12 @@ SRAMs, fell from 52.43 to 36.09 mW (target 42.0 mW). The views in `views/` and t
 is tagged `v1.1`. To build release 1.1, check out `v1.1` in a clean clone beside the locked files
 and run `make signoff FLOW_CORES=8`.
 
+After release 1.1 the RTL changed once (`e17a2bc`): `core_rst_n` also clears the
+`m_axis_tvalid` register, so that TVALID is 0 from the first edge that samples the pin low, as
+AXI4-Stream asks during reset. The sources' checks pass on it (`make check-rtl`, CI). Its layout,
+run 020, is not signed off yet, so the views, the record and the figures below are still release
+1.1's.
+
 ![Routed layout](runs/019/layout.png)
 
 *Release 1.1, run 019's routed database after its ECO stage (`runs/019-release-1-1.rst`), drawn
@@ -99,7 +105,7 @@ the RTL at six contexts, the self-checking testbench, coverage and mutants, the 
 both modes, scan stitching with buffered scan ports, the flow from a clean checkout to a routed
 GDS with the designed floorplan, pins, power grid and clock tree, the timing ECO stage on the
 routed database, and the hand-off views. On run 012's ECO variant the sign-off command passed
-every check that applies (29), and `signoff/pending` is empty. The project's scan shift,
+every check that applies (29), and `tb/pending`, the list of open items, is empty. The project's scan shift,
 four-state, SLVT, clock insertion and skew, and register-file checks passed at SS and FF.
 
 Weaknesses and what was not checked:
