@@ -689,12 +689,27 @@ set outlines {}
 set stand_ins {}
 set orphans {}
 set relocated 0
+set reverted {}
 foreach inst $changed {
   set twin [find_twin $inst]
   if { $twin eq "" } {
     set twin [move_to_twin $inst]
     if { $twin ne "" } {
       incr relocated
+    }
+  }
+  # A sized cell with no twin for its new master keeps its old one. Found again on a
+  # routed database, pin access left a scan input of an unchanged flip-flop without an
+  # access point (DRT-1231 in the router's third pass, run 020), both when stored
+  # before the route and when the router found it. The slew stage after the route
+  # swaps such a cell to SLVT if its net is still over the limit.
+  set name [$inst getName]
+  if { $twin eq "" && [dict exists $cells $name] } {
+    set old_master [[ord::get_db] findMaster [lindex [dict get $cells $name] 0]]
+    if { $old_master ne [$inst getMaster] } {
+      lappend reverted "$name [[$inst getMaster] getName] [$old_master getName]"
+      $inst swapMaster $old_master
+      set twin [find_twin $inst]
     }
   }
   if { $twin eq "" } {
@@ -725,6 +740,10 @@ if { [llength $orphans] > 0 } {
   odb::dbStringProperty_create $block qrd_eco_pin_access 1
 }
 set summary [open $eco_summary a]
+puts $summary "eco: [llength $reverted] sized cells without a twin keep their old master"
+foreach entry $reverted {
+  puts $summary "kept    $entry"
+}
 puts $summary [format "eco: %d changed cells took stored access points, %d through a stand-in master, %d after a move, %d had none" \
   [llength $changed] [expr { [llength $stand_ins] / 2 }] $relocated [llength $orphans]]
 close $summary
