@@ -712,6 +712,32 @@ foreach inst $changed {
       set twin [find_twin $inst]
     }
   }
+  # An added buffer with no twin takes the strongest buffer of no greater width that
+  # has one (nine BUFx12 of run 020's ECO had none).
+  if { $twin eq "" && ![dict exists $cells $name] && [regexp {^BUF} [[$inst getMaster] getName]] } {
+    set original [$inst getMaster]
+    set candidates {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        set master_name [$master getName]
+        if { [regexp {^BUFx[0-9]+f?_ASAP7_75t_L$} $master_name] && $master ne $original &&
+             [$master getWidth] <= [$original getWidth] } {
+          lappend candidates [list [$master getWidth] [regsub {^BUFx([0-9]+).*} $master_name {\1}] $master]
+        }
+      }
+    }
+    foreach candidate [lsort -integer -decreasing -index 1 [lsort -integer -decreasing -index 0 $candidates]] {
+      $inst swapMaster [lindex $candidate 2]
+      set twin [find_twin $inst]
+      if { $twin ne "" } {
+        lappend reverted "$name [$original getName] [[lindex $candidate 2] getName]"
+        break
+      }
+    }
+    if { $twin eq "" } {
+      $inst swapMaster $original
+    }
+  }
   if { $twin eq "" } {
     lappend orphans "[$inst getName] ([[$inst getMaster] getName] [place_class $inst])"
     continue
@@ -740,7 +766,7 @@ if { [llength $orphans] > 0 } {
   odb::dbStringProperty_create $block qrd_eco_pin_access 1
 }
 set summary [open $eco_summary a]
-puts $summary "eco: [llength $reverted] sized cells without a twin keep their old master"
+puts $summary "eco: [llength $reverted] cells without a twin for their master take another (sized cells their old one)"
 foreach entry $reverted {
   puts $summary "kept    $entry"
 }
