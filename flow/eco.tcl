@@ -698,11 +698,9 @@ foreach inst $changed {
       incr relocated
     }
   }
-  # A sized cell with no twin for its new master keeps its old one. Found again on a
-  # routed database, pin access left a scan input of an unchanged flip-flop without an
-  # access point (DRT-1231 in the router's third pass, run 020), both when stored
-  # before the route and when the router found it. The slew stage after the route
-  # swaps such a cell to SLVT if its net is still over the limit.
+  # A sized cell with no twin for its new master keeps its old one, so that the route
+  # needs no pin access, which on run 020's ECO took its own path (see below). The slew
+  # stage after the route swaps such a cell to SLVT if its net is still over the limit.
   set name [$inst getName]
   if { $twin eq "" && [dict exists $cells $name] } {
     set old_master [[ord::get_db] findMaster [lindex [dict get $cells $name] 0]]
@@ -781,12 +779,10 @@ puts "eco: [expr { [llength $stand_ins] / 2 }] cells stand in another master, $r
 log_cmd global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Pin access for cells without a twin is left to the detailed router (flow/eco_route.tcl).
-# Found here, inside the incremental global route, it marked every net as changed, and
-# the end of that route removed every net's detailed wire (all 85,425 in run 020).
-# Found after the global route's end and stored, it left the scan input of an
-# unchanged flip-flop without an access point in the router's third pass (DRT-1231,
-# run 020). The router's own pin access on a routed database served run 019's trial.
+# Pin access for cells that still have no twin is left to the detailed router
+# (flow/eco_route.tcl), as in run 019's trial. Found here, inside the incremental global
+# route, it marked every net as changed, and the end of that route removed every net's
+# detailed wire (all 85,425 in run 020).
 
 # Keep guides only on the nets to route
 # The database keeps every net's guides from the flow's global route, and the

@@ -198,3 +198,12 @@ unless a record says otherwise. A dash means the stage was not reached. Run 007'
      - 0
      - 0 (sign-off drc)
      - 36.09 mW of design power, 57.09 mW with the assumed SRAM power; 85,611 cells, 11,967.4 um2
+   * - 020 layout of the TVALID reset change
+     - ``e17a2bc`` to ``626cef2``
+     - clean clone through detailed routing (0 violations); the ECO stage stopped four times, the last on DRT-1231 in its router's third pass (an unchanged flip-flop's scan input without an access point)
+     - -11.9 (func, SS, ECO stage's extraction before repair)
+     - -0.045
+     - -5.9 (FF, 112 endpoints, before repair)
+     - 0
+     - \-
+     - 75 cells sized and 611 buffers added by the ECO repair; 123 nets over the slew limit before it

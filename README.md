@@ -29,8 +29,10 @@ and run `make signoff FLOW_CORES=8`.
 After release 1.1 the RTL changed once (`e17a2bc`): `core_rst_n` also clears the
 `m_axis_tvalid` register, so that TVALID is 0 from the first edge that samples the pin low, as
 AXI4-Stream asks during reset. The sources' checks pass on it (`make check-rtl`, CI). Its layout,
-run 020, is not signed off yet, so the views, the record and the figures below are still release
-1.1's.
+run 020, routed clean and then stopped in the ECO stage, where the router's third pass stopped on
+an unchanged flip-flop's scan input without an access point (`runs/020-tvalid-reset-layout.rst`;
+the cause was not found). This RTL is therefore not laid out or signed off, and the views, the
+record and the figures below are still release 1.1's.
 
 ![Routed layout](runs/019/layout.png)
 
