@@ -488,6 +488,49 @@ foreach net $crossing {
 }
 puts "eco: [llength $crossing] unchanged nets across changed cells to route again"
 
+# Route again every net of a cell that the router found without access
+# Run 020's ECO route stopped three times in its third pass on DRT-1231, "Pin
+# u_gram_array.assembly_word[245]$_DFF_P_/SI does not have access point": an
+# unchanged flip-flop whose clock and scan-enable nets were routed again beside two
+# added buffers, while its scan-input net kept its wire and had no guides. The stage
+# (flow/flow.mk) then adds each such pin to 6_0_eco_access_pins.txt in this variant's
+# results and repairs again, and every net of that pin's cell is routed again on its
+# own guides from the flow's global route. The file is emptied at each start of the
+# stage, so the list is found again from the same repair on a rebuild.
+set access_file $::env(RESULTS_DIR)/6_0_eco_access_pins.txt
+set access_nets 0
+if { [file isfile $access_file] } {
+  set stream [open $access_file]
+  set access_lines [split [string trim [read $stream]] \n]
+  close $stream
+  foreach line $access_lines {
+    set line [string trim $line]
+    if { $line eq "" } {
+      continue
+    }
+    set inst_name [string range $line 0 [expr { [string last / $line] - 1 }]]
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      error "eco: no cell $inst_name for the pin $line in $access_file"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $reroute [$net getName]] } {
+        continue
+      }
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set reroute [$net getName] $net
+      incr access_nets
+    }
+  }
+  puts "eco: $access_nets nets of [llength $access_lines] cells without access in an earlier route to route again"
+  set summary [open $eco_summary a]
+  puts $summary "eco: $access_nets nets of cells without access in an earlier route ([join $access_lines {, }]) to route again"
+  close $summary
+}
+
 # Route the clock trunk again at the layers' own width
 # Twice the minimum width on M6 and M7 is an even multiple of it, which M6.W.3 and
 # M7.W.3 forbid (32 markers in run 009's sampled windows). The rule keeps its double

@@ -64,8 +64,13 @@ final: route
 # 6_eco.rpt records the changes and the slack before and after. ECO_ROUTE_THREADS
 # sets the detailed router's threads alone. QRD_ECO_SPEF_SLOW and QRD_ECO_SPEF_FAST,
 # set in the environment, give the repair sign-off's parasitics in place of its own
-# extraction.
+# extraction. When the detailed router stops on DRT-1231 (a pin of a cell without an
+# access point), the stage notes the pin, repairs again and routes every net of that
+# cell again (flow/eco.tcl), up to ECO_ACCESS_ATTEMPTS times; each stop's log is kept
+# as 6_0_eco_route_attemptN.log.
 ECO_ROUTE_THREADS ?= $(FLOW_CORES)
+ECO_ACCESS_ATTEMPTS ?= 4
+ECO_LOGS           = $(FLOW_WORK)/logs/asap7/orinoco_qrd/eco
 ECO_HOLD_MARGIN   ?= 5
 FLOW_ECO           = $(FLOW_WORK)/results/asap7/orinoco_qrd/eco
 
@@ -73,10 +78,21 @@ ORFS_ECO = QRD_ECO_BASE=$(FLOW_RESULTS) QRD_ECO_ROUTE_THREADS=$(ECO_ROUTE_THREAD
 	QRD_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ORFS_LATE) FLOW_VARIANT=eco
 
 eco: final
-	rm -f $(FLOW_ECO)/6_0_eco.odb $(FLOW_ECO)/6_1_fill.odb $(FLOW_ECO)/6_1_fill.sdc
+	rm -f $(FLOW_ECO)/6_0_eco.odb $(FLOW_ECO)/6_1_fill.odb $(FLOW_ECO)/6_1_fill.sdc $(FLOW_ECO)/6_0_eco_access_pins.txt
 	$(if $(QRD_ECO_SPEF_SLOW),,$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract)
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
+	@for attempt in $$(seq 1 $(ECO_ACCESS_ATTEMPTS)); do \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco || exit 1; \
+	  if $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route; then exit 0; fi; \
+	  log=$(ECO_LOGS)/6_0_eco_route.log; \
+	  cp $$log $(ECO_LOGS)/6_0_eco_route_attempt$$attempt.log; \
+	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log); \
+	  if [ -z "$$pins" ]; then echo "eco: the route failed without DRT-1231 (attempt $$attempt)"; exit 1; fi; \
+	  if grep -qxF "$$pins" $(FLOW_ECO)/6_0_eco_access_pins.txt 2>/dev/null; then \
+	    echo "eco: DRT-1231 again on $$pins after its cell's nets were routed again"; exit 1; fi; \
+	  echo "eco: DRT-1231 on $$pins (attempt $$attempt): its cell's nets are routed again"; \
+	  echo "$$pins" >> $(FLOW_ECO)/6_0_eco_access_pins.txt; \
+	done; \
+	echo "eco: still DRT-1231 after $(ECO_ACCESS_ATTEMPTS) attempts"; exit 1
 	test -f $(FLOW_ECO)/6_1_fill.odb
 	QRD_ECO_EXTRACT_INPUT=$(FLOW_ECO)/6_1_fill.odb QRD_ECO_EXTRACT_SPEF=$(FLOW_WORK)/objects/asap7/orinoco_qrd/eco/6_eco_routed.spef \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract_routed
