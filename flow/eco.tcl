@@ -159,6 +159,7 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 set hold_margin [expr { [env_var_exists_and_non_empty QRD_ECO_HOLD_MARGIN] ? $::env(QRD_ECO_HOLD_MARGIN) : 5 }]
+set setup_margin [expr { [env_var_exists_and_non_empty QRD_ECO_SETUP_MARGIN] ? $::env(QRD_ECO_SETUP_MARGIN) : 0 }]
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -267,7 +268,7 @@ puts "eco: $clock_buffers clock buffers for registers over $far_clock_um um from
 # a BUFx10 that drove 81 scan enables over 51 um: cells moved after the placement's
 # repair, which had aimed 10% low on estimated wires.
 log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-log_cmd repair_timing -setup_margin 0 -hold_margin $hold_margin -repair_tns 100 -verbose
+log_cmd repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
 
 # Repair shift hold
 hold_scan_enable shift
@@ -528,6 +529,36 @@ if { [file isfile $access_file] } {
   puts "eco: $access_nets nets of [llength $access_lines] cells without access in an earlier route to route again"
   set summary [open $eco_summary a]
   puts $summary "eco: $access_nets nets of cells without access in an earlier route ([join $access_lines {, }]) to route again"
+  close $summary
+}
+
+# Route every net again, when asked
+# With QRD_ECO_ROUTE_ALL at 1 every signal net loses its wire and is routed again on
+# its guides: the changed nets on those of the incremental global route, the others on
+# the flow's own. Run 020's route of the changed nets alone stopped in its third pass on
+# DRT-1231 on the scan inputs of two unchanged flip-flops, one after the other (the
+# second after the first one's nets were routed again), both within 2.3 um of added
+# buffers, while the nets of those pins kept their wires without guides. A net without
+# guides can't be routed again by the router, and the stop came where a pass had to.
+# The full route costs about as long as the flow's own detailed route, and since it
+# changes every net's parasitics, the repair above can be given a setup margin
+# (QRD_ECO_SETUP_MARGIN, ps) as well as its hold margin.
+if { [env_var_equals QRD_ECO_ROUTE_ALL 1] } {
+  set all_nets 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $reroute [$net getName]] ||
+         [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+      continue
+    }
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set reroute [$net getName] $net
+    incr all_nets
+  }
+  puts "eco: every net is routed again, $all_nets of them unchanged"
+  set summary [open $eco_summary a]
+  puts $summary "eco: every net is routed again ($all_nets unchanged nets on the flow's guides)"
   close $summary
 }
 

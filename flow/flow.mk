@@ -68,14 +68,21 @@ final: route
 # access point), the stage notes the pin, repairs again and routes every net of that
 # cell again (flow/eco.tcl), up to ECO_ACCESS_ATTEMPTS times; each stop's log is kept
 # as 6_0_eco_route_attemptN.log.
-ECO_ROUTE_THREADS ?= $(FLOW_CORES)
+# ECO_ROUTE_ALL=1 routes every net again on its guides (flow/eco.tcl says why), in
+# up to ECO_ROUTE_ITERATIONS router passes; ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps)
+# are the repair's margins.
+ECO_ROUTE_THREADS   ?= $(FLOW_CORES)
 ECO_ACCESS_ATTEMPTS ?= 4
-ECO_LOGS           = $(FLOW_WORK)/logs/asap7/orinoco_qrd/eco
-ECO_HOLD_MARGIN   ?= 5
-FLOW_ECO           = $(FLOW_WORK)/results/asap7/orinoco_qrd/eco
+ECO_ROUTE_ALL       ?= 1
+ECO_ROUTE_ITERATIONS ?= $(if $(filter 1,$(ECO_ROUTE_ALL)),16,8)
+ECO_SETUP_MARGIN    ?= 5
+ECO_HOLD_MARGIN     ?= 5
+ECO_LOGS             = $(FLOW_WORK)/logs/asap7/orinoco_qrd/eco
+FLOW_ECO             = $(FLOW_WORK)/results/asap7/orinoco_qrd/eco
 
 ORFS_ECO = QRD_ECO_BASE=$(FLOW_RESULTS) QRD_ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
-	QRD_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ORFS_LATE) FLOW_VARIANT=eco
+	QRD_ECO_ROUTE_ALL=$(ECO_ROUTE_ALL) QRD_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	QRD_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) QRD_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ORFS_LATE) FLOW_VARIANT=eco
 
 eco: final
 	rm -f $(FLOW_ECO)/6_0_eco.odb $(FLOW_ECO)/6_1_fill.odb $(FLOW_ECO)/6_1_fill.sdc $(FLOW_ECO)/6_0_eco_access_pins.txt
