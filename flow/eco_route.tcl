@@ -103,7 +103,7 @@ lassign [eco_changed_violations $check_report $changed_nets $changed_report] che
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
 set routed [design_is_routed]
 set summary [open $eco_summary a]
-puts $summary [format "eco: routed %d nets in %.1f minutes on %d threads, %d router passes, %d router violations" \
+puts $summary [format "eco: routed %d nets in %.1f minutes on %d threads, at most %d router passes, %d router violations" \
   [dict size $changed_nets] $route_minutes $threads $iterations $violations]
 puts $summary [format "eco: %d of the router's violations touch changed nets, %d only unchanged ones; %d antenna violations%s" \
   $on_changed [expr { $checked - $on_changed }] $antennas [expr { $routed ? "" : ", some nets not routed" }]]
