@@ -263,6 +263,69 @@ foreach net [$block getNets] {
 }
 puts "eco: $clock_buffers clock buffers for registers over $far_clock_um um from their leaf driver"
 
+# Move a leaf buffer of the tree towards its registers
+# Run 020's tree left the leaf buffers of the clock gate core_clk_gated_88 beside
+# their gate's first buffer and their registers (u_factor.r_word) 40 to 53 um east of
+# them, on nets of M2 and M3, and sign-off read up to 71.7 ps of clock slew at TT on
+# the 12 registers of one leaf against 60 (57.7 ps on the next leaf, whose registers
+# lie 52.6 um away, and 41.2 ps at 42.8 um). A leaf buffer of the tree whose loads are
+# all scan flip-flops, with their centroid more than far_leaf_um from it, moves halfway
+# towards that centroid. Its own net is then about half as long, and the other half
+# goes ahead of it, where it loads one buffer input instead of the registers. Repair
+# below meets the latency change.
+set far_leaf_um 45
+set moved_leaves 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if { $driver eq "" || [llength $loads] == 0 || ![string match clkbuf_* [[$driver getInst] getName]] } {
+    continue
+  }
+  set registers 1
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    if { ![string match SDF* [[[$iterm getInst] getMaster] getName]] } {
+      set registers 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if { !$registers } {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set centre_x [expr { $sum_x / [llength $loads] }]
+  set centre_y [expr { $sum_y / [llength $loads] }]
+  set distance [expr { (abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / double($dbu) }]
+  if { $distance <= $far_leaf_um } {
+    continue
+  }
+  set inst [$driver getInst]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr { $x + ($centre_x - $driver_x) / 2 }] [expr { $y + ($centre_y - $driver_y) / 2 }]
+  $inst setPlacementStatus PLACED
+  puts [format "eco: leaf buffer %s moved %.1f um towards its %d registers, %.1f um away" \
+    [$inst getName] [expr { $distance / 2 }] [llength $loads] $distance]
+  incr moved_leaves
+}
+puts "eco: $moved_leaves leaf buffers moved towards registers over $far_leaf_um um away"
+set summary [open $eco_summary a]
+puts $summary "eco: $moved_leaves leaf buffers of the tree moved towards registers over $far_leaf_um um away"
+close $summary
+
 # Repair slew and capacitance first
 # Run 009's routed database had 67 pins over the slew limit at SS, up to 0.39 ns on
 # a BUFx10 that drove 81 scan enables over 51 um: cells moved after the placement's
