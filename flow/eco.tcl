@@ -269,8 +269,8 @@ puts "eco: $clock_buffers clock buffers for registers over $far_clock_um um from
 # them, on nets of M2 and M3, and sign-off read up to 71.7 ps of clock slew at TT on
 # the 12 registers of one leaf against 60 (57.7 ps on the next leaf, whose registers
 # lie 52.6 um away, and 41.2 ps at 42.8 um). A leaf buffer of the tree whose loads are
-# all scan flip-flops, with their centroid more than far_leaf_um from it, moves halfway
-# towards that centroid. Its own net is then about half as long, and the other half
+# all scan flip-flops, but for the tree builder's dummy loads (clkload*), with their
+# centroid more than far_leaf_um from it, moves halfway towards that centroid. Its own net is then about half as long, and the other half
 # goes ahead of it, where it loads one buffer input instead of the registers. Repair
 # below meets the latency change.
 set far_leaf_um 45
@@ -291,24 +291,29 @@ foreach net [$block getNets] {
   if { $driver eq "" || [llength $loads] == 0 || ![string match clkbuf_* [[$driver getInst] getName]] } {
     continue
   }
-  set registers 1
+  set registers 0
+  set others 0
   set sum_x 0
   set sum_y 0
   foreach iterm $loads {
+    if { [string match clkload* [[$iterm getInst] getName]] } {
+      continue
+    }
     if { ![string match SDF* [[[$iterm getInst] getMaster] getName]] } {
-      set registers 0
+      incr others
       break
     }
     lassign [$iterm getAvgXY] found x y
     incr sum_x $x
     incr sum_y $y
+    incr registers
   }
-  if { !$registers } {
+  if { $others > 0 || $registers == 0 } {
     continue
   }
   lassign [$driver getAvgXY] found driver_x driver_y
-  set centre_x [expr { $sum_x / [llength $loads] }]
-  set centre_y [expr { $sum_y / [llength $loads] }]
+  set centre_x [expr { $sum_x / $registers }]
+  set centre_y [expr { $sum_y / $registers }]
   set distance [expr { (abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / double($dbu) }]
   if { $distance <= $far_leaf_um } {
     continue
@@ -318,7 +323,7 @@ foreach net [$block getNets] {
   $inst setLocation [expr { $x + ($centre_x - $driver_x) / 2 }] [expr { $y + ($centre_y - $driver_y) / 2 }]
   $inst setPlacementStatus PLACED
   puts [format "eco: leaf buffer %s moved %.1f um towards its %d registers, %.1f um away" \
-    [$inst getName] [expr { $distance / 2 }] [llength $loads] $distance]
+    [$inst getName] [expr { $distance / 2 }] $registers $distance]
   incr moved_leaves
 }
 puts "eco: $moved_leaves leaf buffers moved towards registers over $far_leaf_um um away"
