@@ -270,9 +270,11 @@ puts "eco: $clock_buffers clock buffers for registers over $far_clock_um um from
 # the 12 registers of one leaf against 60 (57.7 ps on the next leaf, whose registers
 # lie 52.6 um away, and 41.2 ps at 42.8 um). A leaf buffer of the tree whose loads are
 # all scan flip-flops, but for the tree builder's dummy loads (clkload*), with their
-# centroid more than far_leaf_um from it, moves halfway towards that centroid. Its own net is then about half as long, and the other half
-# goes ahead of it, where it loads one buffer input instead of the registers. Repair
-# below meets the latency change.
+# centroid more than far_leaf_um from it, moves halfway towards that centroid. Its own
+# net is then about half as long, and the other half goes ahead of it, where it loads
+# one buffer input instead of the registers. Repair below meets the latency change.
+# On run 020 this moved the five leaf buffers of that gate, 45 to 59 um from their
+# registers.
 set far_leaf_um 45
 set moved_leaves 0
 foreach net [$block getNets] {
