@@ -10,12 +10,15 @@ database, its parasitics and the sign-off report.
 
 .. note::
 
-   The abstract and timing models under ``views/`` are release 1.1's, built from run 019's routed
+   The abstract and timing models under ``views/`` are release 1.2's, built from run 020's routed
    database after its ECO stage, which sign-off passed (die 224.586 x 173.34 um, core_clk latency
-   238.3 to 325.1 ps at SS and 163.0 to 215.5 ps at FF in the models,
-   ``runs/019-release-1-1.rst``). Release 1.1 has the floorplan, pins and grid of release 1.0, so
-   the figures of run 012 for those still hold. The clock and hold figures that name run 012 were
-   not measured again on release 1.1, and the timing models carry 1.1's own.
+   231.9 to 327.1 ps at SS and 160.4 to 211.0 ps at FF in the models,
+   ``runs/020-tvalid-reset-layout.rst``). Releases 1.1 and 1.2 have the floorplan, grid and pin
+   regions of release 1.0, so the figures of run 012 for those still hold. Each pin's own
+   position along its edge follows the release's netlist and moved in each release (369 of 388
+   signal pins from 1.1 to 1.2): take the abstract of the release you integrate. The clock and
+   hold figures that name run 012 were not measured again on releases 1.1 and 1.2, and the
+   timing models carry each release's own.
 
 Views
 -----
@@ -77,19 +80,20 @@ stream of the other and their rings, and routes the top on M2 to M9 with OpenROA
 Placement
 ---------
 
-The block measures 224.586 x 173.34 um in run 012. Its pins lie on three edges.
+The block measures 224.586 x 173.34 um in every release. Its pins lie on three edges. The pins'
+centres span these ranges in release 1.0 (run 012) and release 1.2 (run 020, ``views/``):
 
-=====  =====  ======================================================  =========================
-Edge   Layer  Pins                                                    Position in run 012
-=====  =====  ======================================================  =========================
-west   M4     ``s_axis_*``, the channel stream (128 pins)             y = 26.4 to 73.7 um
-east   M4     ``m_axis_*``, the R stream (139 pins)                   y = 66.5 to 136.7 um
-south  M5     ``core_clk``, ``core_rst_n``, ``scan_en``,              x = 5.0 to 14.0 um
+=====  =====  ==============================================  ====================  ====================
+Edge   Layer  Pins                                            Run 012               Run 020
+=====  =====  ==============================================  ====================  ====================
+west   M4     ``s_axis_*``, the channel stream (128 pins)     y = 26.4 to 73.7 um   y = 33.1 to 73.7 um
+east   M4     ``m_axis_*``, the R stream (139 pins)           y = 66.5 to 136.7 um  y = 65.6 to 131.6 um
+south  M5     ``core_clk``, ``core_rst_n``, ``scan_en``,      x = 5.0 to 14.0 um    x = 5.0 to 14.0 um
               ``scan_in``
-south  M5     ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,            x = 75.3 to 126.4 um
+south  M5     ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,    x = 75.3 to 126.4 um  x = 52.9 to 125.2 um
               ``ring_out_*``, ``scan_out``
-north  \-     none                                                    \-
-=====  =====  ======================================================  =========================
+north  \-     none                                            \-                    \-
+=====  =====  ==============================================  ====================  ====================
 
 Place both instances in orientation R0, with the channel estimator to the west and the detector
 to the east. MX is also allowed, and moves the south pins with the clock entry to the north edge.
@@ -135,9 +139,10 @@ so that its straps fall on your straps of the same net.
 The block's static IR drop is analysed with ideal supplies at the M9 pins. Its budget is 3% of the
 supply on each rail inside the block, with each SRAM assumed to draw 3.5 mW on top of what its
 view states (1.345 pJ on each clock edge and 0.13 mW of leakage) and the rest taken from the
-workload at TT. On that basis release 1.1 (run 019) draws 57.1 mW, about 82 mA at 0.7 V, and
-drops 2.2% on VSS and 2.0% on VDD. The two instances together draw about 114 mW. Release 1.0
-(run 012) drew 73.4 mW, about 105 mA, and dropped 2.1% on VSS and 2.5% on VDD. Your grid's drop up to the M9 pins adds to the block's own, so your grid must keep its
+workload at TT. On that basis release 1.2 (run 020) draws 56.9 mW, about 81 mA at 0.7 V, and
+drops 2.3% on VSS and 2.2% on VDD. The two instances together draw about 114 mW. Release 1.1
+(run 019) drew 57.1 mW and dropped 2.2% on VSS and 2.0% on VDD; release 1.0 (run 012) drew
+73.4 mW, about 105 mA, and dropped 2.1% on VSS and 2.5% on VDD. Your grid's drop up to the M9 pins adds to the block's own, so your grid must keep its
 drop at those pins within the modem's supply budget less the block's 3%.
 
 Clock

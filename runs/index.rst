@@ -198,12 +198,12 @@ unless a record says otherwise. A dash means the stage was not reached. Run 007'
      - 0
      - 0 (sign-off drc)
      - 36.09 mW of design power, 57.09 mW with the assumed SRAM power; 85,611 cells, 11,967.4 um2
-   * - 020 layout of the TVALID reset change
-     - ``e17a2bc`` to ``626cef2``
-     - clean clone through detailed routing (0 violations); the ECO stage stopped four times, the last on DRT-1231 in its router's third pass (an unchanged flip-flop's scan input without an access point)
-     - -11.9 (func, SS, ECO stage's extraction before repair)
-     - -0.045
-     - -5.9 (FF, 112 endpoints, before repair)
+   * - 020 release 1.2, the TVALID reset change
+     - ``e17a2bc`` to ``18d1c27`` (record ``cb52b31``)
+     - clean clone through detailed routing (0 violations); the ECO stage stopped five times while routing the changed nets alone (four times on DRT-1231), then routed every net again (0 violations); the first result failed sign-off's clock slew at TT (71.75 ps), and after the leaf buffer move views and ``make signoff``: SIGNOFF PASS
+     - +3.6 (func, SS, sign-off)
      - 0
-     - \-
-     - 75 cells sized and 611 buffers added by the ECO repair; 123 nets over the slew limit before it
+     - +4.1 (FF, sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 35.86 mW of design power, 56.86 mW with the assumed SRAM power; 85,198 cells, 11,941.5 um2

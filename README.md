@@ -8,7 +8,7 @@ is one flat ASAP7 macro with six `fakeram7_64x256` SRAMs and a register ring on 
 clock. Release 1.0 is signed off: run 012 took a clean checkout (`83bf8d7`) through synthesis,
 layout and the timing ECO stage to a routed GDS, and the sign-off command gave SIGNOFF PASS on it,
 first in a run that wrote the record and then with `--release` (`runs/012-signed-off.rst`). The
-project's own checks pass on the same database. The hand-off views in `views/` are run 012's.
+project's own checks pass on the same database. Its hand-off views are those at `v1.0`.
 The tag `v1.0` marks the commit that the release run judged (`6375abb`). Run 013 took a clean
 clone of `v1.0` through one `make signoff FLOW_CORES=8 SIGNOFF_ARGS=--record` in 170 minutes,
 with SIGNOFF PASS, every own check passing and every figure equal to run 012's, and its release
@@ -21,28 +21,34 @@ breakdown of release 1.0 called for (`runs/016-power-breakdown.rst`: 34% of the 
 went to the SRAMs' clock pins). Run 019 built it from a clean checkout through the ECO stage,
 and `make signoff SIGNOFF_ARGS=--record` gave SIGNOFF PASS with every own check passing
 (`runs/019-release-1-1.rst`). The design's power, power_mw less the 21.0 mW assumed for the
-SRAMs, fell from 52.43 to 36.09 mW (target 42.0 mW). The views in `views/` and the record in
-`runs/signoff.csv` are release 1.1's. Its release run (`signoff run ... --release`) passed on `59069e6`, which
+SRAMs, fell from 52.43 to 36.09 mW (target 42.0 mW). Its views and record are those at
+`v1.1`. Its release run (`signoff run ... --release`) passed on `59069e6`, which
 is tagged `v1.1`. To build release 1.1, check out `v1.1` in a clean clone beside the locked files
 and run `make signoff FLOW_CORES=8`.
 
-After release 1.1 the RTL changed once (`e17a2bc`): `core_rst_n` also clears the
+Release 1.2 changes one register after release 1.1 (`e17a2bc`): `core_rst_n` also clears the
 `m_axis_tvalid` register, so that TVALID is 0 from the first edge that samples the pin low, as
-AXI4-Stream asks during reset. The sources' checks pass on it (`make check-rtl`, CI). Its layout,
-run 020, routed clean and then stopped in the ECO stage, where the router's third pass stopped on
-an unchanged flip-flop's scan input without an access point (`runs/020-tvalid-reset-layout.rst`;
-the cause was not found). This RTL is therefore not laid out or signed off, and the views, the
-record and the figures below are still release 1.1's.
+AXI4-Stream asks during reset. Run 020 laid it out from a clean checkout. Its ECO stage now
+routes every net again on its guides, since the router stopped four times on a pin without an
+access point while it routed the changed nets alone, and it moves a leaf buffer of the clock
+tree that lies far from its registers, since the first result failed sign-off's clock slew. On
+the result, `make signoff SIGNOFF_ARGS=--record` gave SIGNOFF PASS with every own check passing
+(`runs/020-tvalid-reset-layout.rst`). The views in `views/` and the record in `runs/signoff.csv`
+are release 1.2's. @@RELEASE@@ To build release 1.2, check out `v1.2` in a clean clone beside the
+locked files and run `make signoff FLOW_CORES=8`; run 020 itself was not rebuilt that way (its
+build started at `e17a2bc` and was brought forward by `git pull` through the ECO stage's
+changes, which touch no earlier stage).
 
-![Routed layout](runs/019/layout.png)
+![Routed layout](runs/020/layout.png)
 
-*Release 1.1, run 019's routed database after its ECO stage (`runs/019-release-1-1.rst`), drawn
-by `make layout-picture`, north up. Cells are coloured by unit, the six SRAMs are the outlined
-blocks (the Gram buffer in two columns in the northwest, the R buffer in the northeast, every bank
-with its pins facing east), white lines are the clock trunk from `core_clk` in the southwest
-corner and its branches, among them the SRAM branch to each SRAM's clock gate beside its clock
-pin, and the pins are drawn on their edges. Hold buffers are grey and the clock tree's cells
-white. Release 1.0's picture (run 012) is `runs/layout.png`.*
+*Release 1.2, run 020's routed database after its ECO stage (`runs/020-tvalid-reset-layout.rst`),
+drawn by `make layout-picture`, north up. Cells are coloured by unit, the six SRAMs are the
+outlined blocks (the Gram buffer in two columns in the northwest, the R buffer in the northeast,
+every bank with its pins facing east), white lines are the clock trunk from `core_clk` in the
+southwest corner and its branches, among them the SRAM branch to each SRAM's clock gate beside its
+clock pin, and the pins are drawn on their edges. Hold buffers are grey and the clock tree's cells
+white. Release 1.1's picture (run 019) is `runs/019/layout.png`, release 1.0's (run 012)
+`runs/layout.png`.*
 
 ## Targets and results
 
@@ -53,27 +59,30 @@ signoff/orinoco_qrd.toml --release` at `6375abb`. Run 013 rebuilt `6375abb` from
 with one `make signoff` and gave every figure again. Release 1.1: run 019 is a clean clone of
 `c79cd39` (run 018's build) brought to `9e926cf`, whose changes reran only the ECO stage; its
 views were committed at `fb18990`, and `make signoff SIGNOFF_ARGS=--record` ran at `9e926cf`.
+Release 1.2: run 020 is a clean clone of `e17a2bc` brought to `18d1c27`, whose changes reran only
+the ECO stage, by its steps; its views were committed at `18d1c27`, where `make signoff
+SIGNOFF_ARGS=--record` ran, and the record at `cb52b31`.
 
-| Target | Required | Release 1.0 (run 012, `e771e4a`) | Release 1.1 (run 019, `9e926cf`) | Source |
-|---|---|---|---|---|
-| Design power (power_mw less 21.0 mW) | 1.1: at most 42.0 mW | 52.43 mW (power_mw 73.43) | 36.09 mW (power_mw 57.09) | sign-off `power` |
-| Sustained rate | at most 14 cycles a tone | 13.33 cycles a tone | 13.33 cycles a tone | sign-off `bench` |
-| Bit-exact results | every tone equal to the model | 15 of 15 bench items | 15 of 15 bench items | sign-off `bench` |
-| Mutants | 85% of 30 and 70% of 20 caught | 93.3% and 100% | 93.3% and 100% (same 2 survivors, `runs/002-synthesized-form.rst`) | sign-off `mutants` |
-| Line and branch coverage | 90% | 99.7%, 99.3% | 99.7%, 99.3% | sign-off `coverage` |
-| Planned size | about 50,000 cells | 79,789 after synthesis, 85,067 placed (planned size corrected) | 79,861 after synthesis, 85,611 placed | sign-off `size` |
-| core_clk at SS with OCV | 941 ps, no negative slack | +12.8 ps at SS, +140.2 ps at TT, +196.9 ps at FF | +2.2 ps at SS, +156.9 ps at TT, +207.6 ps at FF | sign-off `slack` |
-| Hold | no negative slack at SS and FF | +13.0 ps at SS, +3.2 ps at FF | +12.4 ps at SS, +3.5 ps at FF | sign-off `slack` |
-| Outline and utilization | die at most 38,950 um2 | 224.586 x 173.34 um; 11,924.5 um2 of cells, 55.8% routed | the same die; 11,967.4 um2 of cells, 56.3% routed | sign-off `size` |
-| Insertion delay, skew | at most 350 ps, 80 ps | 315.1, 60.3 ps at SS; 214.9, 42.6 ps at FF | 310.0, 47.1 ps at SS; 211.6, 35.0 ps at FF | `make check-clocks` |
-| Clock slew | at most 60 ps | 39.2 ps at TT | 37.7 ps at TT | sign-off `clocks` |
-| SLVT share | at most 28% | 3.1% | 3.1% | `make check-slvt` |
-| Static IR drop | at most 3% per rail | 2.53% VDD, 2.13% VSS | 1.99% VDD, 2.21% VSS | sign-off `ir` |
-| DRC, LVS | clean | pass; DRC in 301 of 414 windows (seeds 1 to 15) | pass; DRC in the default seed's windows only | sign-off `drc`, `lvs` |
-| Electrical | slew 0.32 ns, every port buffered | 0.282 ns worst at SS | 0.313 ns worst at SS | sign-off `electrical` |
-| Scan shift | every chain | 9 chains, 10,422 flip-flops | 9 chains, 10,422 flip-flops | `make check-scan` |
-| Four-state reset | no unknown control output | pass | pass | `make check-4state` |
-| Register file ports | positive slack at SS and FF | least 118.9 ps setup at SS, 28.5 ps hold at FF | least 86.6 ps setup at SS, 23.3 ps hold at FF (`views/rf_slack.txt`) | `make check-rf-slack` |
+| Target | Required | Release 1.0 (run 012, `e771e4a`) | Release 1.1 (run 019, `9e926cf`) | Release 1.2 (run 020, `18d1c27`) | Source |
+|---|---|---|---|---|---|
+| Design power (power_mw less 21.0 mW) | 1.1: at most 42.0 mW | 52.43 mW (power_mw 73.43) | 36.09 mW (power_mw 57.09) | 35.86 mW (power_mw 56.86) | sign-off `power` |
+| Sustained rate | at most 14 cycles a tone | 13.33 cycles a tone | 13.33 cycles a tone | 13.33 cycles a tone | sign-off `bench` |
+| Bit-exact results | every tone equal to the model | 15 of 15 bench items | 15 of 15 bench items | 15 of 15 bench items | sign-off `bench` |
+| Mutants | 85% of 30 and 70% of 20 caught | 93.3% and 100% | 93.3% and 100% (same 2 survivors, `runs/002-synthesized-form.rst`) | 93.3% and 100% (the same 2 survivors) | sign-off `mutants` |
+| Line and branch coverage | 90% | 99.7%, 99.3% | 99.7%, 99.3% | 99.7%, 99.3% | sign-off `coverage` |
+| Planned size | about 50,000 cells | 79,789 after synthesis, 85,067 placed (planned size corrected) | 79,861 after synthesis, 85,611 placed | 79,182 after synthesis, 85,198 placed | sign-off `size` |
+| core_clk at SS with OCV | 941 ps, no negative slack | +12.8 ps at SS, +140.2 ps at TT, +196.9 ps at FF | +2.2 ps at SS, +156.9 ps at TT, +207.6 ps at FF | +3.6 ps at SS, +168.1 ps at TT, +215.6 ps at FF | sign-off `slack` |
+| Hold | no negative slack at SS and FF | +13.0 ps at SS, +3.2 ps at FF | +12.4 ps at SS, +3.5 ps at FF | +14.8 ps at SS, +4.1 ps at FF | sign-off `slack` |
+| Outline and utilization | die at most 38,950 um2 | 224.586 x 173.34 um; 11,924.5 um2 of cells, 55.8% routed | the same die; 11,967.4 um2 of cells, 56.3% routed | the same die; 11,941.5 um2 of cells, 56.2% routed | sign-off `size` |
+| Insertion delay, skew | at most 350 ps, 80 ps | 315.1, 60.3 ps at SS; 214.9, 42.6 ps at FF | 310.0, 47.1 ps at SS; 211.6, 35.0 ps at FF | 310.7, 54.2 ps at SS; 207.8, 33.8 ps at FF | `make check-clocks` |
+| Clock slew | at most 60 ps | 39.2 ps at TT | 37.7 ps at TT | 39.1 ps at TT | sign-off `clocks` |
+| SLVT share | at most 28% | 3.1% | 3.1% | 3.1% | `make check-slvt` |
+| Static IR drop | at most 3% per rail | 2.53% VDD, 2.13% VSS | 1.99% VDD, 2.21% VSS | 2.20% VDD, 2.34% VSS | sign-off `ir` |
+| DRC, LVS | clean | pass; DRC in 301 of 414 windows (seeds 1 to 15) | pass; DRC in the default seed's windows only | pass; DRC in the default seed's windows only | sign-off `drc`, `lvs` |
+| Electrical | slew 0.32 ns, every port buffered | 0.282 ns worst at SS | 0.313 ns worst at SS | 0.309 ns worst at SS | sign-off `electrical` |
+| Scan shift | every chain | 9 chains, 10,422 flip-flops | 9 chains, 10,422 flip-flops | 9 chains, 10,422 flip-flops | `make check-scan` |
+| Four-state reset | no unknown control output | pass | pass | pass | `make check-4state` |
+| Register file ports | positive slack at SS and FF | least 118.9 ps setup at SS, 28.5 ps hold at FF | least 86.6 ps setup at SS, 23.3 ps hold at FF (run 019) | least 110.8 ps setup at SS, 18.8 ps hold at FF (`views/rf_slack.txt`) | `make check-rf-slack` |
 
 ## RTL freeze
 
@@ -106,12 +115,19 @@ review table (`doc/design_review.rst`), the bit-exact reference model with its t
 the RTL at six contexts, the self-checking testbench, coverage and mutants, the constraints for
 both modes, scan stitching with buffered scan ports, the flow from a clean checkout to a routed
 GDS with the designed floorplan, pins, power grid and clock tree, the timing ECO stage on the
-routed database, and the hand-off views. On run 012's ECO variant the sign-off command passed
-every check that applies (29), and `tb/pending`, the list of open items, is empty. The project's scan shift,
-four-state, SLVT, clock insertion and skew, and register-file checks passed at SS and FF.
+routed database, and the hand-off views. On the ECO variants of runs 012, 019 and 020 (releases
+1.0, 1.1 and 1.2) the sign-off command passed every check that applies (29), and `tb/pending`,
+the list of open items, is empty. The project's scan shift, four-state, SLVT, clock insertion
+and skew, and register-file checks passed at SS and FF on each.
 
 Weaknesses and what was not checked:
 
+- Release 1.2's ECO stage sizes 104 cells, adds 617 (616 buffers, 375 of them for slew in the
+  Gram channel), moves five leaf buffers of the clock tree and routes every net again on its
+  guides (41 minutes, seven router passes in run 020), since routing the changed nets alone
+  stopped four times on DRT-1231, a pin of an unchanged flip-flop without an access point, whose
+  cause was not found (`runs/020-tvalid-reset-layout.rst`). Routing every net again changes every
+  net's parasitics, so the repair aims at 5 ps of setup margin; the route left +3.6 ps.
 - Release 1.1's ECO stage is larger than release 1.0's: it sizes 15 cells and adds 339 buffers
   (128 for slew in the packed Gram channel, 208 for hold, mostly `u_r_buf.out_word`), routes
   1,798 nets in eight router passes (72 minutes) and then swaps one driver to SLVT for slew
@@ -120,11 +136,15 @@ Weaknesses and what was not checked:
   97.7% in its densest 10 um square, routed slew there reads up to three times the placement's
   estimate, and the hold misses come from a gate cluster's long root net whose extracted delay is
   about 10 ps below its estimate.
-- Release 1.1's setup margin at SS is +2.2 ps (release 1.0: +12.8 ps), and its DRC ran on the
-  default seed's windows only.
+- Release 1.2's setup margin at SS is +3.6 ps and its hold margin at FF +4.1 ps (release 1.1:
+  +2.2 and +3.5 ps, release 1.0: +12.8 and +3.2 ps), and the DRC of releases 1.1 and 1.2 ran on
+  the default seed's windows only.
 - In the clock gates' tree, a root buffer can drive a long net to a far cluster: after the tree of
   run 017, 55 ps of wire and 168 ps of slew at SS (M5 estimate) ahead of `u_factor.r_word`. The
-  routed tree met its limits in run 018.
+  routed tree met its limits in run 018. In run 020 the tree builder left the five leaf buffers
+  under that gate 45 to 59 um from their registers (`u_factor.r_word`) on M2 and M3, and
+  sign-off read 71.75 ps of clock slew at TT against 60. The ECO stage now moves such a leaf
+  buffer halfway towards its registers (39.1 ps after it); the tree stage itself was not changed.
 - `make hold-margin` cannot time, in mode `shift`, a scan input whose first flip-flop is behind a
   clock gate, and lists it as untimed.
 - Power candidates left untried: clock gating of the factorization's pipeline (3,422 flip-flops
@@ -141,13 +161,15 @@ Weaknesses and what was not checked:
   input of the cell in the row below. A third router pass and two cleanup rounds, which routed
   both nets again, left it in the same place, which points to the pins' access points that the
   ECO's cells take from their twins. It was not adopted, and release 1.0 keeps 5 ps.
-- The ECO's detailed route is eight passes of the router over the whole die (72 minutes in run
-  019; release 1.0's two took 28 to 43 minutes in runs 012 and 013). Its router check
+- Up to release 1.1 the ECO's detailed route routed the changed nets alone, in eight passes of
+  the router over the whole die (72 minutes in run 019; release 1.0's two took 28 to 43 minutes in
+  runs 012 and 013); `ECO_ROUTE_ALL=0` still runs it that way. Its router check
   flags Metal Spacing entries on M1 and M2 on unchanged nets (567 in run 019, 625 in release 1.0) of the routed database read
   back. Release 1.0's are taken as false alarms: 620 of them lie in windows that sign-off's drc
   checked, and its deck has no marker of an M1 or M2 rule within 50 nm of any of them. The other
   5 were not checked (`runs/012/drc_windows.txt`). Run 019's 567 were not compared with the
-  deck's markers; sign-off's drc passed on its default windows.
+  deck's markers; sign-off's drc passed on its default windows. Release 1.2's full route ended
+  with no router violation at all.
 - For release 1.0, DRC passed on 301 of the die's 414 windows: the 83 of the default seed and those of seeds 2 to
   15 (`signoff run signoff/orinoco_qrd.toml --only drc --seed N --out DIR`; overlap counted by
   `scripts/drc_windows.py`). The other 113 windows were not checked. The draw favours crowded
@@ -160,8 +182,8 @@ Weaknesses and what was not checked:
   tree, or its own uncertainty and derates, was not timed.
 - The SRAM has a typical view only. Its timing at SS and FF is derated by 10%, and the SRAM clock
   advance that the tree aims for was calibrated from one measurement (run 010).
-- Detailed routing takes 0.87 to 1.35 hours on 8 threads of this machine (runs 012, 013 and
-  015; 0.87 in run 015, with nothing else running),
+- Detailed routing takes 0.87 to 1.35 hours on 8 threads of the machine of runs 012 to 019
+  (0.87 in run 015, with nothing else running) and 50 minutes on this one (run 020),
   and took 2.6 on the machine of runs 010 and 011, with 21,668 violations after its first pass.
 - The sign-off tool reports two surviving mutants. One relabels contexts and is equivalent, so no
   test can catch it. The other removes the stop at all ones of a 32-bit counter. The testbench's
@@ -194,8 +216,8 @@ testbench with all its runs and `test=counter_stop`, about 2 minutes with its bu
 `make cts`, `make route`, `make final`, `make signoff` (the later stages, the whole sign-off run
 and then the project's own checks: 2.8 hours on 8 threads from a clean checkout in run 013, 1.15
 of them in detailed routing), `make eco` (the timing ECO on the routed database, which writes the
-variant `eco`; its detailed route is eight passes of the router over the die, 72 minutes in run
-019; `make signoff` runs it
+variant `eco`; its detailed route routes every net again, 41 minutes in run 020, and with
+`ECO_ROUTE_ALL=0` the changed nets alone, 72 minutes in run 019; `make signoff` runs it
 and signs off the variant `eco`, and `SIGNOFF_VARIANT=base` signs off the routed database without
 it), `make test-eco-check` (the test of the
 ECO route's filter of router violations), `make integration-figures` (the figures that the
