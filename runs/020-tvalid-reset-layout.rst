@@ -162,7 +162,10 @@ pin shapes moved along their edges, because the flow places each pin by the new 
 connectivity (release 1.1's had moved 373 from release 1.0's). A top takes the abstract of the
 release it uses.
 
-@@RELEASE@@
+The release run, ``signoff run signoff/orinoco_qrd.toml -D variant=eco -j 8 --release --out
+DIR`` on the same build at ``cb52b31``, which holds the record, gave SIGNOFF PASS with 30 checks
+passed, the record's 18 figures among them (``runs/020/signoff.txt``), and that commit is tagged
+``v1.2``. The documents that describe the release came after it.
 
 DRC ran on the default seed's windows only. The ECO stage was run by its steps and not by one
 ``make eco``, and the build was not repeated from a clean clone of the release commit.

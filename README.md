@@ -34,7 +34,8 @@ access point while it routed the changed nets alone, and it moves a leaf buffer 
 tree that lies far from its registers, since the first result failed sign-off's clock slew. On
 the result, `make signoff SIGNOFF_ARGS=--record` gave SIGNOFF PASS with every own check passing
 (`runs/020-tvalid-reset-layout.rst`). The views in `views/` and the record in `runs/signoff.csv`
-are release 1.2's. @@RELEASE@@ To build release 1.2, check out `v1.2` in a clean clone beside the
+are release 1.2's. Its release run (`signoff run ... --release`) passed on `cb52b31`, the record's
+commit, which is tagged `v1.2`. To build release 1.2, check out `v1.2` in a clean clone beside the
 locked files and run `make signoff FLOW_CORES=8`; run 020 itself was not rebuilt that way (its
 build started at `e17a2bc` and was brought forward by `git pull` through the ECO stage's
 changes, which touch no earlier stage).
