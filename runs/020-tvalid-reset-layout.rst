@@ -85,11 +85,12 @@ finds no access point on a pin that has one stored, was not worked out.
    default): the changed nets on those of the incremental global route and the 82,418 others on
    the flow's own, so that no net is left without guides for the router. Since that changes
    every net's parasitics, the repair now aims at 5 ps of setup margin as well as 5 ps of hold
-   (it sized 104 cells and added 617 buffers). The route took 42 minutes and five passes (21,468,
+   (it sized 104 cells and added 617, all buffers but one cloned gate). The route took 42 minutes and five passes (21,468,
    2,363, 1,530, 54, 0). After it the stage read +5.1 ps of setup at SS and +2.7 ps of hold at FF
-   with no pin over the slew limit. With make's loop over DRT-1231 stops (up to four, each adding
-   the stopped pin's cell to the nets to route again) the stage can still run the partial route
-   with ``ECO_ROUTE_ALL=0``.
+   with no pin over the slew limit. With ``ECO_ROUTE_ALL=0`` the stage still runs the partial
+   route, and make then repeats the stage after a DRT-1231 stop, up to four times, each time
+   adding the stopped pin's cell to the nets to route again. That loop does by itself what trial 5
+   did by hand; it has not run itself.
 
 Sign-off on that result (``make signoff SIGNOFF_ARGS=--record``) failed one check, ``clocks``:
 12 registers of ``u_factor.r_word`` read up to 71.75 ps of clock slew at TT against 60. They are
@@ -106,9 +107,8 @@ The result
 ----------
 
 The seventh trial is the stage as committed, run by its own steps (the make recipe's commands
-with the same variables; make's loop over DRT-1231 stops was not needed): the repair moved the
-five leaf buffers, sized 104 cells and added 617 buffers (616 of them buffers for slew, setup and
-hold, one a clone), and the router routed all 86,042 nets in 41.3 minutes and seven passes
+with the same variables; no DRT-1231 stop came): the repair moved the five leaf buffers, sized
+104 cells and added 617 (616 buffers for slew, setup and hold, and one cloned gate), and the router routed all 86,042 nets in 41.3 minutes and seven passes
 (21,274, 2,554, 1,598, 67, 3, 1, 0). The ECO stage's report (``runs/020/eco.txt``):
 
 ==============  ================  ================
