@@ -164,7 +164,8 @@ Weaknesses and what was not checked:
   ECO's cells take from their twins. It was not adopted, and release 1.0 keeps 5 ps.
 - Up to release 1.1 the ECO's detailed route routed the changed nets alone, in eight passes of
   the router over the whole die (72 minutes in run 019; release 1.0's two took 28 to 43 minutes in
-  runs 012 and 013); `ECO_ROUTE_ALL=0` still runs it that way. Its router check
+  runs 012 and 013). `ECO_ROUTE_ALL=0` still runs it that way; release 1.1's stage as it ran is
+  the one at `v1.1`. Its router check
   flags Metal Spacing entries on M1 and M2 on unchanged nets (567 in run 019, 625 in release 1.0) of the routed database read
   back. Release 1.0's are taken as false alarms: 620 of them lie in windows that sign-off's drc
   checked, and its deck has no marker of an M1 or M2 rule within 50 nm of any of them. The other
