@@ -167,5 +167,8 @@ DIR`` on the same build at ``cb52b31``, which holds the record, gave SIGNOFF PAS
 passed, the record's 18 figures among them (``runs/020/signoff.txt``), and that commit is tagged
 ``v1.2``. The documents that describe the release came after it.
 
-DRC ran on the default seed's windows only. The ECO stage was run by its steps and not by one
-``make eco``, and the build was not repeated from a clean clone of the release commit.
+After the release run, ``make eco FLOW_CORES=8`` on the same build at ``2d31831`` (the ECO scripts
+of ``cb52b31``) ran the stage by its own recipe, DRT-1231 loop included: one pass of the loop, no
+stop, and a 6_final.def and 6_1_fill.odb with the same MD5 sums as those signed off, in 48
+minutes. DRC ran on the default seed's windows only, and the build was not repeated from a clean
+clone of the release commit.

@@ -38,7 +38,8 @@ are release 1.2's. Its release run (`signoff run ... --release`) passed on `cb52
 commit, which is tagged `v1.2`. To build release 1.2, check out `v1.2` in a clean clone beside the
 locked files and run `make signoff FLOW_CORES=8`; run 020 itself was not rebuilt that way (its
 build started at `e17a2bc` and was brought forward by `git pull` through the ECO stage's
-changes, which touch no earlier stage).
+changes, which touch no earlier stage), but `make eco` on its build gave the signed-off
+database again, the same to the byte.
 
 ![Routed layout](runs/020/layout.png)
 
