@@ -90,7 +90,7 @@ finds no access point on a pin that has one stored, was not worked out.
    with no pin over the slew limit. With ``ECO_ROUTE_ALL=0`` the stage still runs the partial
    route, and make then repeats the stage after a DRT-1231 stop, up to four times, each time
    adding the stopped pin's cell to the nets to route again. That loop does by itself what trial 5
-   did by hand; it has not run itself.
+   did by hand; its repeat after a stop has never run.
 
 Sign-off on that result (``make signoff SIGNOFF_ARGS=--record``) failed one check, ``clocks``:
 12 registers of ``u_factor.r_word`` read up to 71.75 ps of clock slew at TT against 60. They are
@@ -168,7 +168,7 @@ passed, the record's 18 figures among them (``runs/020/signoff.txt``), and that 
 ``v1.2``. The documents that describe the release came after it.
 
 After the release run, ``make eco FLOW_CORES=8`` on the same build at ``2d31831`` (the ECO scripts
-of ``cb52b31``) ran the stage by its own recipe, DRT-1231 loop included: one pass of the loop, no
-stop, and a 6_final.def and 6_1_fill.odb with the same MD5 sums as those signed off, in 48
-minutes. DRC ran on the default seed's windows only, and the build was not repeated from a clean
+of ``cb52b31``) ran the stage by its own recipe. The loop's first attempt routed with no stop,
+and the stage wrote a 6_final.def and a 6_1_fill.odb with the same MD5 sums as those signed off,
+in 48 minutes. DRC ran on the default seed's windows only, and the build was not repeated from a clean
 clone of the release commit.
