@@ -104,11 +104,16 @@ in CI with the other sign-off checks on the sources.
 The flow used a core 1% larger (223.452 x 171.99 um) up to run 008. From run 009 it uses the
 core that the frozen netlist gives, which the locked limits bound.
 
-The RTL changed once after the freeze, at `8e6bb1f`: run 008's worst setup paths at SS ran about
-15 levels from the pivot step through the register file's write selection, so the write address
-and data source are now registered a cycle ahead as one-hot selects for each slice
+The RTL changed three times after the freeze. At `8e6bb1f`: run 008's worst setup paths at SS ran
+about 15 levels from the pivot step through the register file's write selection, so the write
+address and data source are now registered a cycle ahead as one-hot selects for each slice
 (`runs/009-closure-pass.rst`). The unit tests, the bench, design, coverage and mutants ran again
-on it and pass.
+on it and pass. At `dc180c5`, for release 1.1: the SRAM wrapper puts a clock gate in front of each
+memory, enabled by its chip enable, with `scan_en` on its test enable; the unit tests and the
+bench pass unchanged, and coverage, mutants and the four-state simulation pass on it
+(`runs/017-sram-clock-gates.rst`). At `e17a2bc`, for release 1.2: `core_rst_n` also clears the
+`m_axis_tvalid` register, so that TVALID is 0 after the first `core_clk` edge that samples the pin
+low (`runs/020-tvalid-reset-layout.rst`).
 
 ## What is closed and what is open
 
